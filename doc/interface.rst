@@ -109,6 +109,10 @@ Address     Name             Type  Fields
 0x240+4l    ``PARITY[l]``    C     [15:0] parity errors of lane ``l`` in the current or last pass
 =========== ================ ===== ============================================================
 
+While a record is open, its ``RECORD`` entry reads length 0 and valid 0,
+with the overflow bit already visible. The length is written when the record
+closes.
+
 Type R is read-only, W write-only (reads return 0), RW read-write, and C a
 core register read through the handshake (writes are ignored with OKAY and no
 handshake). Bits not named read 0. ``l`` runs over 0 to ``LANES - 1``, and a
@@ -134,7 +138,7 @@ Bit   Name           Meaning
 7:5   ``slot``       the capture slot of the last accepted arm
 ===== ============== ==========================================================
 
-Bits 0 to 2 and 4 to 7 are core levels, each through its own two-flop
+``slot`` returns to 0 at a core reset. Bits 0 to 2 and 4 to 7 are core levels, each through its own two-flop
 synchronizer. ``slot`` changes only while ``armed`` and ``open`` are low, so
 its bits never change while they are read as valid.
 
@@ -158,7 +162,9 @@ Code Command   Refused because
 9    debug     the bank number is above 17
 ==== ========= ===============================================================
 
-A refused command changes nothing else. An abort is always accepted. A command
+A refused command changes nothing else. Where several codes apply, the
+first failed check in the order of the specification (Combine pass) gives the
+code of a start, and an arm checks in the order 6, 7, 8. An abort is always accepted. A command
 that ends with ERROR leaves ``CMD_RESULT`` unchanged.
 
 Where requests meet

@@ -318,9 +318,10 @@ tentative decisions ``t`` (see Detector) is::
 
 where ``sgn(x)`` is +1 for ``x`` >= 0 and -1 otherwise, and ``mu`` is
 ``EQ_CTRL.mu``. The update of pair ``p`` enters the coefficients of step
-``p + 13``::
+``p + 13``. The update is subtracted, so that each coefficient moves against
+the sign of the error's gradient::
 
-    c_j(k+1) = clamp(c_j(k) + U_j(k - 12), -32768, 32767)            (U_j(p) = 0 for p < 0)
+    c_j(k+1) = clamp(c_j(k) - U_j(k - 12), -32768, 32767)            (U_j(p) = 0 for p < 0)
 
 With ``adapt`` at 0 the coefficients keep their start values.
 
@@ -459,3 +460,57 @@ domain does so through a lockup latch (``DLLx1``). Flops are swapped to
 ``SDFH`` cells after the floorplan and stitched by location after the first
 global placement. ``SDFH`` has only ``QN``, so the chains invert. No chain ends
 on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is set by the bank row. The 18 banks stand upright in one row
+along the north edge, in facing pairs that share a routing channel for their
+pins. The left bank of each pair is placed ``R180`` and the right one ``MX``.
+Both orientations turn the macro upside down, so ``clk``, ``ce_in``, ``we_in``
+and ``addr_in`` lie within 26 um of the channel mouth, and the read data pins
+run up to 167 um into the channel. In ``R0`` or ``MY`` the clock pin would sit
+165 um up an unbuffered channel, and its slew would be several times the 60 ps
+limit. The macros cannot turn by 90 degrees, because their supply stripes are
+on M4 and the fins and poly keep one direction.
+
+The channels are blocked for standard cells, since rows narrower than 14 um
+get no taps. The bank request and read registers, the per-bank clock gates
+and the hold buffers of the macro inputs are placed at the channel mouths.
+
+The logic band under the banks follows the data flow from west to east. The
+capture registers and the capture writer come first, then the lanes and the
+gather under the centre of the bank row, then the combiner, the equalizer, the
+detector and the output FIFO. The AHB slave and the crossing sit at the south
+centre beside the clock entry. The capture pins are on the west edge, the soft
+output on the east edge, and the AHB, clocks, resets and scan on the south
+edge.
+
+Sizes
+~~~~~
+
+Eighteen banks of 20.33 x 166.6 um need 366 um of width, and nine channels of
+about 6 um bring the row to about 420 um. A 1.3:1 outline of that width is
+about 326 um high, which leaves a logic band of about 150 um under the row.
+Less the macros (61,000 um2), the blocked channels (about 9,000 um2) and the
+halos, about 66,000 um2 are left for cells, and about 8,000 um2 of cells fill
+roughly 12% of it. The 53% utilization target therefore cannot be met with
+this memory. An outline at 53% would be about 81,000 um2 and cannot hold the
+row, two rows of nine need more area, and no 1.3:1 outline that holds the
+banks upright reaches 25%. We keep the target, measure it from the first
+floorplan and carry the miss with its figure and cause. The logic is placed
+compactly under the bank row, and the rest of the band takes decap, which the
+utilization figure does not count. The exact outline and the measured figure
+are in the run records.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core, and M7
+straps whose shapes are the block's supply pins. Over the banks the M5 straps
+meet the macros' M4 stripes, and the M6 straps continue across the bank row
+with vias to M5 and M7 at every crossing, because M5 alone, fed from the edge
+of the row, would drop about 25% over a macro's height. M8 and M9 belong to
+the SoC's grid. For static drop the grid is fed where the SoC's M8 straps will
+cross the M7 straps, at the pitch that the integration notes state. Static
+drop at SS must stay within 2.5% per rail with 3.5 mW for every macro.
