@@ -139,8 +139,9 @@ Bit   Name           Meaning
 ===== ============== ==========================================================
 
 ``slot`` returns to 0 at a core reset. Bits 0 to 2 and 4 to 7 are core levels, each through its own two-flop
-synchronizer. ``slot`` changes only while ``armed`` and ``open`` are low, so
-its bits never change while they are read as valid.
+synchronizer. ``slot`` changes only when an arm is accepted, in the
+cycle in which the core raises the arm's acknowledge, so it has settled by the
+time the arm's data phase ends.
 
 CMD_RESULT
 ~~~~~~~~~~

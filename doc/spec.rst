@@ -166,6 +166,11 @@ The capture has three states: ``idle``, ``armed`` and ``open``.
 - In ``idle`` every word is dropped and counted.
 - An abort in ``open`` closes the record with its entry invalid, and returns
   to ``idle``. An abort in ``armed`` disarms.
+- An arm or an abort takes effect before a capture word of the same cycle. A
+  word that meets an abort is dropped and counted, and a word with
+  ``cap_first`` that meets an arm opens the record in the new slot.
+- The overflow bit is set by the first dropped word past the end, and an
+  abort leaves it set.
 
 The drop counter is 16 bits and saturates. A core reset clears it.
 
@@ -441,13 +446,15 @@ pending. The core clock has root gates beside the root buffer:
 ============== ======================================== ===================================
 Root gate      Clocks                                   Enable
 ============== ======================================== ===================================
-bank ports     bank request and read registers, SRAMs   pass, capture armed or open, debug
-lanes          lanes and the gather registers           pass
+bank ports     bank request and read registers, SRAMs   pass, capture armed or open, debug, crossbar busy
+lanes          lanes and the gather registers           pass, crossbar busy
 back end       combiner, equalizer, detector, output    pass or output FIFO not empty
 ============== ======================================== ===================================
 
-Each enable is ORed with the synchronized core reset, so that the gated
-registers see the reset. The control logic, the capture input register, the
+The crossbar is busy while a request or read is still in its registers, so
+the last capture write and the reads in flight at an abort complete before
+the gates shut. Each enable is ORed with the synchronized core reset, so that
+the gated registers see the reset. The control logic, the capture input register, the
 synchronizers and the configuration shadow stay on the ungated clock.
 Synthesis infers leaf gates for register groups with enables. Every clock
 gate's test enable is ``scan_en``.
