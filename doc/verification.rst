@@ -1,0 +1,241 @@
+Verification
+============
+
+The top-level testbench ``mrc_tb`` drives ``mrc`` through its ports alone and
+checks what it sees against the specification and the reference model. It
+takes the design as it stands, with its default parameters, and looks at
+nothing inside it. Every soft-output pair of every pass is compared with the
+pair that the reference model computes from the configuration of the start
+and the bank contents. The record table, the drop counter and the result
+codes of starts and arms are checked against the capture part of the same
+model.
+
+Testbench
+---------
+
+The bench is a single module with its steps and tests in one class. Each
+run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The core
+clock takes its period from ``+period_ns``. The fabric clock runs at 4.0 ns
+with a phase offset by default, and ``+hclk_ps`` and ``+hclk_offset_ps`` give
+it another period and phase, so that the edges of the two clocks slide
+against each other.
+
+- The AHB-Lite master has separate address and data phases, follows the
+  wait states of ``hreadyout`` and takes the two-cycle ERROR response. In the
+  first ERROR cycle it cancels the next transfer at random, as a master may.
+  It inserts idle cycles at random, issues queued transfers back to back and
+  drives noise on the address, size and write data of idle cycles. A second
+  slave sits on the same bus with wait states of its own, so ``hready`` is
+  the ready of the bus as the master sees it, and the design must ignore
+  address phases that come while another slave holds the bus.
+- The capture driver sends records with random gaps. Marks and data are
+  noise in every cycle in which ``cap_valid`` is low.
+- The soft-output monitor checks that an offered pair and ``so_valid`` stay
+  until the transfer, that ``so_valid`` is low during a core reset, and, in
+  the runs that ask for it, that a pair is offered in every cycle with
+  ``so_ready`` high between the first and the last pair of a pass.
+- Records are made in the bench from a seeded pseudo-random bit sequence. A
+  partial response (1, 2, 1) channel gives each reread its own fractional
+  delay, gain, clock drift and noise, and the samples are rounded to 6 bits.
+  Some runs add records of plain noise. No input file is read, so
+  ``tests/cases`` holds nothing for this bench.
+- Inputs change a fifth of a core period or a quarter of a fabric period
+  after the clock edge, and outputs are sampled at the edge.
+- Nothing is judged before a reset has acted, so the bench also runs on a
+  netlist that starts from random or all-ones state. The core side is judged
+  from the second cycle of the first synchronized reset on, the fabric side
+  from the second cycle of the first ``hresetn``.
+- A watchdog ends a run that does not finish with ``BENCH FAIL``. A data
+  phase that does not end within 500 ``hclk`` cycles also ends the run.
+
+Each run prints a ``SUMMARY`` line and then ``BENCH PASS`` or ``BENCH FAIL``
+with the first failed check. The workload prints the figures:
+
+================== ===========================================================
+Figure             Meaning
+================== ===========================================================
+``idle_start_ns``  start of the idle window: clocks running, resets released,
+                   configuration written, no pass, no capture, no debug access
+``idle_end_ns``    end of the idle window, 2.6 us later
+``pass_cycles``    core cycles from the first ``clk`` edge after the START data
+                   phase completes to the last transfer of four full records
+``pass_start_ns``  first pair transfer of the workload pass
+``pass_end_ns``    last pair transfer of the workload pass
+================== ===========================================================
+
+Runs
+----
+
+Each run is one entry of plusargs, to which ``+period_ns=0.941`` is added. The
+runs that set ``+hclk_ps`` also start the fabric clock at another phase
+(``+hclk_offset_ps``). The specification column names sections of the
+Lochinver-MRC specification, or of the Lochinver-MRC interface where it says
+so. The last column names the case of the design review that the run shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 20 25
+
+   * - Run
+     - What it checks
+     - Specification
+     - Review case
+   * - ``+test=workload +seed=1``
+     - Idle window, then four full records captured through the port and one
+       pass with ``so_ready`` held high. Every pair against the model, a pair
+       in every cycle between the first and the last, and at most 18,500
+       cycles.
+     - Combine pass; Output and advance; Clock gating and idle power
+     - The power figures need an idle window and a sustained pass. The output
+       advance rule must not stall the datapath.
+   * - ``+test=rotation +seed=2``
+     - Six passes that rotate the slot map so that every lane reads every
+       bank. Every pair against the model, and the same cycle count from the
+       start to each pair in every rotation, with every start at the same
+       phase of both clocks.
+     - Read latency; Crossbar
+     - The fixed read latency, bank by bank.
+   * - ``+test=timing_loop +seed=3``
+     - Two lanes, the second reading the reference delayed by 0.4 sample with
+       a further step of 0.35 sample in mid-record. The design matches the
+       model, and differs from the model with the loop one step shorter and
+       one step longer.
+     - Timing loop
+     - The loop delay of six steps, within the limit of seven.
+   * - ``+test=backpressure +seed=4 +hclk_ps=4031``
+     - ``so_ready`` low for 600 cycles, then toggling, low again and
+       toggling. Every pair against the model, offered pairs held, a pair in
+       every ``so_ready`` cycle, and the same cycle count for the pass with
+       ``so_ready`` high before and after.
+     - Output and advance; interface, Soft output
+     - The advance rule must not deadlock, and backpressure leaves the pass
+       time with ``so_ready`` high unchanged.
+   * - ``+test=core_reset +seed=5``
+     - Core reset in mid-pass: the pairs before it match, ``so_valid`` falls,
+       the record table is cleared, banks and fabric registers are kept,
+       commands, debug accesses and core register reads end with ERROR, plain
+       registers complete, and words sent meanwhile are not counted. Core
+       reset in mid-capture. Start, arm and debug write pending at a core
+       reset. A 16-cycle reset during a pending debug read and a pending
+       RECORD read. Arms that run into the first cycle after the core reset
+       flag clears. A capture word in the last ignored and in the first
+       accepted cycle. A start refused on the cleared slots, then a full pass
+       that begins with ``so_first``.
+     - Core reset alone; Command handshake; interface, Where requests meet
+     - A start that ends before the fabric sees the core reset. The shortest
+       core reset. The first access and the first capture word after a reset.
+       A start on slots that the reset cleared. ``so_first`` after a core
+       reset.
+   * - ``+test=core_reset +seed=6 +hclk_ps=3968``
+     - As above, with other clock phases.
+     - As above
+     - As above
+   * - ``+test=fabric_reset +seed=7``
+     - Fabric reset in mid-pass, with a STATUS read, a write and a read in
+       the first cycle after it: busy is seen, the write is taken, the
+       registers are at their defaults, and the pass ends with its shadow
+       configuration. A start with a new configuration is refused (code 3).
+       Reset in a write, a read and a debug read. Reset at three points of a
+       pending arm: the slot is taken whole or not at all and no other record
+       changes. Reset during a pending start and a pending debug write.
+     - Fabric reset alone; interface, AHB-Lite
+     - The first access after a fabric reset. Status read as idle after a
+       fabric reset. A start while a pass runs after a fabric reset. A
+       pending arm whose slot is reset under its request.
+   * - ``+test=fabric_reset +seed=8 +hclk_ps=4023``
+     - As above, with other clock phases.
+     - As above
+     - As above
+   * - ``+test=errors +seed=9``
+     - Reset values, the map, unnamed bits, write-only and unmapped addresses
+       and core registers. ERROR for every size but a word and for unaligned
+       addresses, with no effect. Debug writes and reads in idle, banks 0 and
+       17 and refused banks. Arm, capture, re-arm, record overflow, words
+       without a first mark, a first mark inside a record, a one-word record
+       and its pass, idle words and aborts in each capture state. Parity
+       errors planted and counted. Every refused start (codes 1 to 5, and
+       their order) with no pair and unchanged parity counts. A pass with
+       disabled lanes on used slots. Start, arm, capture and debug accesses
+       during a pass. Abort with a pair offered and with ``so_ready``
+       toggling, then a pass that begins with ``so_first``.
+     - interface, Register map, AHB-Lite, CMD_RESULT, Where requests meet;
+       Capture; Combine pass; Crossbar
+     - A debug access in idle must complete. The capture slot moves only
+       through an arm. Each refused start and arm. An arm while a record is
+       open is answered at once. An abort closes an open record. A start on
+       an empty or incomplete slot. A start while a pass runs. ``so_first``
+       after an abort.
+   * - ``+test=errors +seed=10 +hclk_ps=3987``
+     - As above, with other clock phases.
+     - As above
+     - As above
+   * - ``+test=random +seed=11``
+     - Three passes with random records and lengths, lane sets, reference
+       lane, slots, loop settings, adaptation, target, weights, phases,
+       gains, coefficients and ``so_ready`` patterns.
+     - Datapath arithmetic
+     - None
+   * - ``+test=random +seed=12 +hclk_ps=4013``
+     - As above, with other records, settings and clock phases.
+     - Datapath arithmetic
+     - None
+
+Every command in every run is checked for its ``CMD_RESULT``, and for a data
+phase that waits for the core and ends within ten ``hclk`` cycles.
+
+Root clock gates that would miss the power-on reset are shown by the
+sign-off runs of the same bench on netlists that start from random and
+all-ones states. The bench judges nothing before the reset and checks that
+``so_valid``, ``hreadyout`` and ``hresp`` are known after it. The macro
+orientation, the power grid, the utilization, leakage at SS and the timing of
+the shift mode are not matters for the bench.
+
+Results
+-------
+
+All twelve runs pass on the RTL. Together they take about 2 s in Verilator
+on the project machine, of which the workload takes 0.4 to 0.7 s and every
+other run 0.05 to 0.3 s. They also end with ``BENCH PASS`` in the four-state
+simulator. The workload measures 18,458 cycles for the pass of four full
+records, against the limit of 18,500, and 99.7% of its decisions agree with
+the written bits.
+
+========================================= ============ =============================
+Run                                       Pairs        Simulated time
+========================================= ============ =============================
+``+test=workload +seed=1``                18,432       44 us
+``+test=rotation +seed=2``                810          20 us
+``+test=timing_loop +seed=3``             1,200        3 us
+``+test=backpressure +seed=4``            2,700        7 us
+``+test=core_reset`` (two runs)           about 830    11 us
+``+test=fabric_reset`` (two runs)         1,560        12 us
+``+test=errors`` (two runs)               about 1,950  30 us
+``+test=random`` (two runs)               about 3,500  13 to 15 us
+========================================= ============ =============================
+
+Line coverage of the RTL over all runs leaves out only the clamps of the
+phase error (10 bits), of the scaled samples ``z`` and of the weighted
+samples ``v``. The arithmetic cannot reach them: ``|y|`` is at most 80, so
+``|e|`` is at most 50, ``|z|`` at most 320 and ``|v|`` at most 1,275.
+
+Readings of the specification
+-----------------------------
+
+- A capture word sampled at the ``clk`` edge on which the core leaves reset
+  (the second rising edge after ``rst_n`` rises) is ignored, and one sampled
+  at the next edge is taken.
+- ``hreadyout`` and ``hresp`` are judged during ``hresetn`` from the second
+  cycle of the reset on, since the reset is synchronous.
+- ``so_valid`` may still be high in the first cycle of the synchronized core
+  reset, and must be low from the second.
+- ``STATUS`` bits cross through synchronizers, so the bench reads them a few
+  cycles after the event, and reads ``busy`` after a start only for passes
+  long enough to still run then.
+- The last three words taken before a core reset cuts a record may or may
+  not reach the bank, since the record is dropped anyway. The words before
+  them must be written and the words after them must not.
+- The order of the arm refusals is not specified, so no arm meets two of
+  them at once.
+- ``PARITY`` is compared only for planted words well inside the records,
+  because a lane may read a few words ahead of the window at the end of a
+  pass.
