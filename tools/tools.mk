@@ -1,0 +1,62 @@
+# VERSIONS
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
+SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# COMMANDS
+# SYNTHESIZE takes OUT_DIR LANES THREADS SDC and the RTL files.
+SYNTHESIZE = gatesyn tools/synth.tcl
+ROUTER = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
+SIMULATOR = poppy
+export FLOW_HOOKS := tools/hooks
+
+.PHONY: tools-check eqcheck
+
+tools-check:
+	@test -n "$(SYNTHESIS_VERSION)" || { echo "tools-check: gatesyn does not run"; exit 1; }
+	@test -n "$(ROUTER_VERSION)" || { echo "tools-check: laypnr does not run"; exit 1; }
+	@test -n "$(SIMULATOR_VERSION)" || { echo "tools-check: poppy does not run"; exit 1; }
+	@test -n "$(EQUIVALENCE_VERSION)" || { echo "tools-check: eqcheck does not run"; exit 1; }
+	@echo "$(SYNTHESIS_VERSION)"; echo "$(ROUTER_VERSION)"; echo "$(SIMULATOR_VERSION)"; echo "$(EQUIVALENCE_VERSION)"
+
+# EQUIVALENCE
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real folder of the stage with its inputs in in/. The scan
+# outputs leave both designs and scan_en is held low.
+EQUIV_LIBS = $(ASAP7_LIBS) $(NLDM)/fakeram7_2048x39.lib
+EQUIV_WALL := 900
+
+define EQUIVALENCE_CHECK
+rm -rf $(EQUIV)/in $(EQUIV)/report.json $(EQUIV)/eqcheck.log $(EQUIV)/pass
+mkdir -p $(EQUIV)/in
+@gatesyn ref --top mrc -G LANES=$(LANES) --unit-per-file $(addprefix --lib ,$(EQUIV_LIBS)) \
+  --remove-port scan_out --findings $(EQUIV)/in/ref.findings -o $(EQUIV)/in/ref.v $(RTL) \
+  > $(EQUIV)/ref.log 2>&1
+python3 scripts/drop_outputs.py $(EQUIV_NETLIST) mrc scan_out > $(EQUIV)/in/net.v
+cp -r $(SYNTH)/hints $(EQUIV)/in/hints
+@{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: 'mrc'"; \
+  echo "verilog_design2_top: 'mrc'"; \
+  libs=$$(printf "'%s', " $(EQUIV_LIBS)); echo "liberty_files: [$${libs%, }]"; \
+  echo "ignored_cells: ['TAPCELL_*', 'FILLER*', 'DECAP*']"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'hclk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/hints']"; \
+  echo "threads: $(FLOW_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; } > $(EQUIV)/job.yaml
+cd "$$(realpath $(EQUIV))" && eqcheck --config job.yaml > run.log 2>&1 \
+  || { tail -5 run.log; echo "equiv: not proved, see $(EQUIV)/run.log"; exit 1; }
+tail -1 $(EQUIV)/run.log
+touch $(EQUIV)/pass
+endef
+
+eqcheck: equiv
