@@ -1,0 +1,35 @@
+set here [file dirname [info script]]
+source $here/../lib/flow.tcl
+source $here/../lib/scan.tcl
+source $here/setup.tcl
+flow::open_stage $::env(FLOW_IN)
+flow::hook place
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+flow::save global
+
+# SCAN CHAINS
+scan::insert
+scan::buffer_tree scan_en $scan_buffer_master $scan_enable_fanout
+flow::save stitched
+
+# PORT BUFFERS
+# Synthesis buffers the outputs only.
+buffer_ports -inputs -buffer_cell $port_buffer_master
+
+# LEGALIZATION
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+flow::save legal
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+flow::save $block 1
+write_verilog $::env(FLOW_OUT)/$block.v
+
+estimate_parasitics -placement
+flow::report_timing $::env(FLOW_OUT)/timing.txt
