@@ -1,4 +1,4 @@
-include = "signoff/mrc.limits.toml"
+include = ["signoff/mrc.limits.toml", "signoff/mrc.feed.toml"]
 design = "design.json"
 
 [files]
