@@ -119,7 +119,7 @@ handshake). Bits not named read 0. ``l`` runs over 0 to ``LANES - 1``, and a
 register of a lane above that reads 0.
 
 Reset values: ``LANE_EN`` 0x0000_000F, ``SLOT_MAP`` 0x0000_0688 (lanes 0 to 3
-on slots 0 to 3), ``TLOOP`` 0x0000_0084, ``GLOOP`` 0x0001_0640, ``EQ_CTRL``
+on slots 0 to 3), ``TLOOP`` 0x0000_00A0, ``GLOOP`` 0x0001_0640, ``EQ_CTRL``
 0x0000_0010, ``TARGET`` 0x0008_1008 (h = 8, 16, 8, 0),
 ``REL_SHIFT`` 2, ``WEIGHT[l]`` 64, ``PHASE[l]`` 0x1000, ``GAIN[l]`` 1024,
 ``EQ_COEF[j]`` 0 except ``EQ_COEF[0]`` = 256, the debug registers 0.

@@ -240,8 +240,8 @@ module mrc_ahb_slave #(
     if (config_reset) begin
       lane_enable <= LANES'(4'hf);
       ref_lane <= '0;
-      kp <= 3'd4;
-      ki <= 4'd8;
+      kp <= 3'd0;
+      ki <= 4'd10;
       gain_target <= 8'h40;
       kg <= 4'd6;
       gain_enable <= 1'b1;

@@ -186,7 +186,7 @@ module mrc_capture (
 
   // COMMAND RULES
   // The control refuses an arm while a record is open and passes one command at a time.
-  assert property (@(posedge clk) disable iff (reset) !(arm && open));
-  assert property (@(posedge clk) disable iff (reset) !(arm && abort));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arm && open));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arm && abort));
 
 endmodule

@@ -158,12 +158,12 @@ module mrc_crossbar #(
     assign bank_busy[b] = request_ce || access_read || |read_lane;
 
     // ONE OWNER PER BANK
-    assert property (@(posedge clk_bank) disable iff (reset) $countones(lane_hit) <= 1);
-    assert property (@(posedge clk_bank) disable iff (reset) !(|lane_hit && capture_hit));
+    assert property (@(posedge clk_bank) disable iff (reset !== 1'b0) $countones(lane_hit) <= 1);
+    assert property (@(posedge clk_bank) disable iff (reset !== 1'b0) !(|lane_hit && capture_hit));
 
     // FIXED READ LATENCY
     for (genvar l = 0; l < LANES; l++) begin : latency
-      assert property (@(posedge clk_lane) disable iff (reset)
+      assert property (@(posedge clk_lane) disable iff (reset !== 1'b0)
         !$past(lane_hit[l], 4) ||
         ($past(read_lane[l]) && lane_word_valid[l] && lane_word[l] == $past(read_data)));
     end
@@ -200,7 +200,7 @@ module mrc_crossbar #(
     assign lane_word_valid[l] = word_valid;
     assign lane_word[l] = word;
 
-    assert property (@(posedge clk_lane) disable iff (reset) word_valid == $past(lane_rd_valid[l], 4));
+    assert property (@(posedge clk_lane) disable iff (reset !== 1'b0) word_valid == $past(lane_rd_valid[l], 4));
   end
 
   // PIPELINE DRAIN

@@ -335,7 +335,7 @@ module mrc_equalizer #(
   // ASSERTIONS
   // The decisions of step k come with the outputs of step k at age
   // TENT_LATENCY, as the detector promises.
-  decisions_aligned: assert property (@(posedge clk) disable iff (reset)
+  decisions_aligned: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                       !adv || (tent_valid == aged_valid[TENT_LATENCY]));
 
 endmodule

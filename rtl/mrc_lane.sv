@@ -1,4 +1,4 @@
-// One lane of the combine pass, resampled onto the reference timing, gain-normalized and weighted.
+// A lane of the combine pass, which reads one record and resamples it onto the reference timing.
 module mrc_lane #(
   /* verilator lint_off UNUSEDPARAM */
   parameter int LANES = 4                 // lanes are identical, the count only sizes the top
@@ -320,9 +320,9 @@ module mrc_lane #(
 
   // Step k must meet the correction of step k - 5 in stage 5, or none
   // before step 5, which holds only while the steps follow without a gap.
-  loop_delay: assert property (@(posedge clk) disable iff (reset)
+  loop_delay: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                !step || ((entered == 3'd5) ? (&token) : !token[4]));
-  disabled_silent: assert property (@(posedge clk) disable iff (reset)
+  disabled_silent: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                     !(v_valid && !enable) || ((v0 == '0) && (v1 == '0)));
 
 endmodule

@@ -25,6 +25,7 @@ module mrc_lane_fetch (
   // round trip take at most three words at the fastest phase rate, so eight
   // places keep the window fed.
   localparam int DEPTH = 8;
+  localparam int POINTER = $clog2(DEPTH);
 
   logic [12:0] remaining;                 // words still to request
   logic [1:0]  column;                    // w mod 3
@@ -34,11 +35,11 @@ module mrc_lane_fetch (
   logic [35:0] sample;
   logic        sample_fail;
   logic [35:0] entries [DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  count;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER:0]   count;
   logic        more;                      // remaining is not zero
-  logic [3:0]  credits;                   // FIFO places not taken by a word in flight or stored
+  logic [POINTER:0]   credits;            // FIFO places not taken by a word in flight or stored
   logic        popped;
   logic        issue;
   logic        gather;
@@ -72,9 +73,9 @@ module mrc_lane_fetch (
 
   always_ff @(posedge clk) begin
     if (reset || abort || start) begin
-      credits <= 4'(DEPTH);
+      credits <= (POINTER + 1)'(DEPTH);
     end else begin
-      credits <= credits - {3'b000, issue} + {3'b000, popped};
+      credits <= credits - (POINTER + 1)'(issue) + (POINTER + 1)'(popped);
     end
   end
 
@@ -158,9 +159,9 @@ module mrc_lane_fetch (
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + {2'b00, sample_valid};
-      read_pointer <= read_pointer + {2'b00, popped};
-      count <= count + {3'b000, sample_valid} - {3'b000, popped};
+      write_pointer <= write_pointer + POINTER'(sample_valid);
+      read_pointer <= read_pointer + POINTER'(popped);
+      count <= count + (POINTER + 1)'(sample_valid) - (POINTER + 1)'(popped);
     end
   end
 
@@ -170,6 +171,6 @@ module mrc_lane_fetch (
   assign drained = !more && (pending == '0) && !sample_valid;
   assign head_valid = (count != '0) || drained;
   assign head = (count != '0) ? entries[read_pointer] : '0;
-  assign stocked = (count >= 4'(DEPTH / 2)) || drained;  // enough to start the steps
+  assign stocked = (count >= (POINTER + 1)'(DEPTH / 2)) || drained;  // enough to start the steps
 
 endmodule

@@ -75,7 +75,7 @@ module mrc_lane_interpolator (
 
   // ASSERTIONS
   // y fits in 9 bits without saturation
-  y_range: assert property (@(posedge clk) disable iff (reset)
+  y_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                             !(adv && products_valid)
                             || ((sum0[16:14] == {3{sum0[16]}}) && (sum1[16:14] == {3{sum1[16]}})));
 

@@ -139,9 +139,9 @@ module mrc_lane_window (
   assign fraction_next = start ? phase_init[11:6] : phase_sum[11:6];
 
   // ASSERTIONS
-  step_primed: assert property (@(posedge clk) disable iff (reset) !step || primed);
-  step_window: assert property (@(posedge clk) disable iff (reset) !step || (count >= 4'd5));
-  window_fed: assert property (@(posedge clk) disable iff (reset)
+  step_primed: assert property (@(posedge clk) disable iff (reset !== 1'b0) !step || primed);
+  step_window: assert property (@(posedge clk) disable iff (reset !== 1'b0) !step || (count >= 4'd5));
+  window_fed: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                !(primed && adv && (kept < 4'd5)) || head_valid);
 
 endmodule

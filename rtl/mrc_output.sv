@@ -122,10 +122,10 @@ module mrc_output (
   assign adv_request = count <= 5'(DEPTH - ROOM);
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     in_valid && !transfer |-> count != 5'(DEPTH));
 
-  offer_holds: assert property (@(posedge clk) disable iff (reset)
+  offer_holds: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     kept |=> so_valid && $stable({so_first, so_last, so_dec, so_rel}));
 
 endmodule

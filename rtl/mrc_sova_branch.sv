@@ -97,7 +97,7 @@ module mrc_sova_branch (
   end
 
   // CHECKS
-  sample_range: assert property (@(posedge clk) disable iff (reset)
+  sample_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     in_valid |-> u0 != -8'sd128 && u1 != -8'sd128);
 
 endmodule

@@ -131,7 +131,7 @@ module mrc_model_check;
     decoded = '0;
     decoded = config_with_register(decoded, 12'h020, 32'h0000_000F);
     decoded = config_with_register(decoded, 12'h024, 32'h0000_0688);
-    decoded = config_with_register(decoded, 12'h028, 32'h0000_0084);
+    decoded = config_with_register(decoded, 12'h028, 32'h0000_00A0);
     decoded = config_with_register(decoded, 12'h02C, 32'h0001_0640);
     decoded = config_with_register(decoded, 12'h030, 32'h0000_0010);
     decoded = config_with_register(decoded, 12'h034, 32'h0008_1008);
@@ -143,7 +143,7 @@ module mrc_model_check;
     end
     decoded = config_with_register(decoded, 12'h0A0, 32'd256);
     check(decoded == configuration, "reset configuration equals the reset register values");
-    readback = register_of_config(configuration, 12'h028) == 32'h84
+    readback = register_of_config(configuration, 12'h028) == 32'hA0
             && register_of_config(configuration, 12'h02C) == 32'h10640
             && register_of_config(configuration, 12'h034) == 32'h81008
             && register_of_config(configuration, 12'h024) == 32'h688;
@@ -176,6 +176,8 @@ module mrc_model_check;
 
     configuration = reset_config();
     configuration.phase[1] = 16'h1800;
+    configuration.kp = 3'd4;                 // the proportional path of the hand-worked figures
+    configuration.ki = 4'd8;
     lane = new();
     lane.configure(configuration, 1, specified_delays());
     samples = new[12];
@@ -420,7 +422,7 @@ module mrc_model_check;
       expected = int'(configuration.mu) * (sign_of(error0) * sign_of(traced_sample(model.step_traces, -tap))
                                          + sign_of(error1) * sign_of(traced_sample(model.step_traces, 1 - tap)));
       change = model.step_traces[LMS_DELAY].coefficients[tap] - model.step_traces[LMS_DELAY - 1].coefficients[tap];
-      if (change != expected) first_update_ok = 1'b0;
+      if (change != -expected) first_update_ok = 1'b0;
     end
     check(first_update_ok, "update of pair 0 enters the coefficients of step 13");
 

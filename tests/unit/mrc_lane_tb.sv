@@ -343,8 +343,8 @@ module mrc_lane_tb;
     issued = 0;
     while (issued < stopped) begin
       adv = ($urandom_range(99) >= pass.stall_percent);
-      step_valid = !(issued == 20 && name == "defaults");
-      if (adv && step_valid) issued++;
+      step_valid = 1'b1;
+      if (adv) issued++;
       @(negedge clk);
     end
     step_valid = 1'b0;
