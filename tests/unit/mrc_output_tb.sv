@@ -286,9 +286,9 @@ module mrc_output_tb;
         @(negedge clk);
         so_ready = 1'($urandom_range(1));
       end
-      so_ready = 1'b0;
       while (!(in_valid && so_valid)) begin
         @(negedge clk);
+        so_ready = 1'($urandom_range(1));
       end
       so_ready = 1'(taken);
       kept = !so_ready;
@@ -301,8 +301,11 @@ module mrc_output_tb;
       ok = dut.count == 5'(kept);
       begin_pass(200);
       finish_pass(70, 0, cycles);
-      report($sformatf("abort while pairs flow, offered pair %s", taken ? "taken" : "kept"),
-             ok && clean() && !expect_stale);
+      if (kept) begin
+        report("abort while pairs flow, offered pair kept", ok && clean() && !expect_stale);
+      end else begin
+        report("abort while pairs flow, offered pair taken", ok && clean() && !expect_stale);
+      end
     end
 
     // abort while the last pair of a pass is offered

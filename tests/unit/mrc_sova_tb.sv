@@ -288,12 +288,11 @@ module mrc_sova_tb;
 
     target = '{-20, 31, -32, 9};
     check_pass("clean signed target", target, 0, 800, 0, 90, 10, 1);
-    check_pass("random target and shift 5", target, 5, 2000, 60, 60, 40, 0);
+    check_pass("noisy signed target with shift 5", target, 5, 2000, 60, 60, 40, 0);
 
     target = '{31, 31, 31, 31};
     check_pass("largest target with wrapping metrics", target, 7, 2000, 127, 85, 15, 0);
 
-    target = '{31, 31, 31, 31};
     prior = 1'b1;
     check_pass("start away from state 0", target, 7, 300, 0, 100, 0, 0);
     check_pass("start away from state 0 with shift 3", target, 3, 300, 8, 100, 0, 0);
