@@ -64,6 +64,9 @@ Core reset alone
 - The record table is cleared. The bank contents are kept.
 - Capture words are ignored, and not counted, while the synchronized reset is
   asserted.
+- A word is written to its bank a few cycles after it arrives, so the last
+  words of a record cut by the reset may not reach the bank. How many is
+  fixed by the capture pipeline and is the same for every bank.
 - The fabric registers keep their values.
 - The fabric sees the core reset through a synchronized flag
   (``STATUS.core_reset``). While the flag is set, commands (start, abort,

@@ -99,8 +99,12 @@ so. The last column names the case of the design review that the run shows.
      - Two lanes, the second reading the reference delayed by 0.4 sample with
        a further step of 0.35 sample in mid-record. The design matches the
        model, and differs from the model with the loop one step shorter and
-       one step longer.
-     - Timing loop
+       one step longer. Then four passes that sweep ``PHASE``: every lane
+       starts from every fourth integer part, 0 to 15, with a random
+       fraction, the reference lane moves from lane to lane, and the other
+       lanes drift by 1 to 3% in both directions with fast loop gains. The
+       model shows that the windows slip by one, two and three samples.
+     - Timing loop; Phase and interpolation
      - The loop delay of six steps, within the limit of seven.
    * - ``+test=backpressure +seed=4 +hclk_ps=4031``
      - ``so_ready`` low for 600 cycles, then toggling, low again and
@@ -115,12 +119,15 @@ so. The last column names the case of the design review that the run shows.
        the record table is cleared, banks and fabric registers are kept,
        commands, debug accesses and core register reads end with ERROR, plain
        registers complete, and words sent meanwhile are not counted. Core
-       reset in mid-capture. Start, arm and debug write pending at a core
-       reset. A 16-cycle reset during a pending debug read and a pending
-       RECORD read. Arms that run into the first cycle after the core reset
-       flag clears. A capture word in the last ignored and in the first
-       accepted cycle. A start refused on the cleared slots, then a full pass
-       that begins with ``so_first``.
+       reset in mid-capture, four times: on slot 3, then on slot 1 with the
+       cut moved by one word each time, so that the last word in flight goes
+       to each of its banks. Every cut leaves the same number of its last
+       words unwritten, and a bank of another slot, read first, is unchanged.
+       Start, arm and debug write pending at a core reset. A 16-cycle reset
+       during a pending debug read and a pending RECORD read. Arms that run
+       into the first cycle after the core reset flag clears. A capture word
+       in the last ignored and in the first accepted cycle. A start refused
+       on the cleared slots, then a full pass that begins with ``so_first``.
      - Core reset alone; Command handshake; interface, Where requests meet
      - A start that ends before the fabric sees the core reset. The shortest
        core reset. The first access and the first capture word after a reset.
@@ -150,14 +157,17 @@ so. The last column names the case of the design review that the run shows.
      - Reset values, the map, unnamed bits, write-only and unmapped addresses
        and core registers. ERROR for every size but a word and for unaligned
        addresses, with no effect. Debug writes and reads in idle, banks 0 and
-       17 and refused banks. Arm, capture, re-arm, record overflow, words
-       without a first mark, a first mark inside a record, a one-word record
-       and its pass, idle words and aborts in each capture state. Parity
-       errors planted and counted. Every refused start (codes 1 to 5, and
+       17 and refused banks, and one row written in all 18 banks and read
+       back. Arm, capture, re-arm, record overflow, words without a first
+       mark, a first mark inside a record, a one-word record and its pass,
+       idle words and aborts in each capture state. Parity errors planted in
+       all three 12-bit groups, in data and in parity bits and in every bank
+       of each lane, and counted. Every refused start (codes 1 to 5, and
        their order) with no pair and unchanged parity counts. A pass with
        disabled lanes on used slots. Start, arm, capture and debug accesses
-       during a pass. Abort with a pair offered and with ``so_ready``
-       toggling, then a pass that begins with ``so_first``.
+       during a pass, with an arm of each slot that the pass reads. Abort
+       with a pair offered and with ``so_ready`` toggling, then a pass that
+       begins with ``so_first``.
      - interface, Register map, AHB-Lite, CMD_RESULT, Where requests meet;
        Capture; Combine pass; Crossbar
      - A debug access in idle must complete. The capture slot moves only
@@ -172,7 +182,12 @@ so. The last column names the case of the design review that the run shows.
    * - ``+test=random +seed=11``
      - Three passes with random records and lengths, lane sets, reference
        lane, slots, loop settings, adaptation, target, weights, phases,
-       gains, coefficients and ``so_ready`` patterns.
+       gains, coefficients and ``so_ready`` patterns. Three passes with a
+       weak signal, weights of 2 to 6, ``REL_SHIFT`` 0, 1 and 2 and a target
+       of both signs, under which the nearest competitor that differs from
+       the winner is often the third. Timing loops at their limits, the
+       combiner at both limits on both samples (shown in the model), and
+       gains driven to 0.
      - Datapath arithmetic
      - None
    * - ``+test=random +seed=12 +hclk_ps=4013``
@@ -193,9 +208,9 @@ the shift mode are not matters for the bench.
 Results
 -------
 
-All twelve runs pass on the RTL. Together they take about 2 s in Verilator
-on the project machine, of which the workload takes 0.4 to 0.7 s and every
-other run 0.05 to 0.3 s. They also end with ``BENCH PASS`` in the four-state
+All twelve runs pass on the RTL. Together they take about 2.7 s in Verilator
+on the project machine, of which the workload takes about 0.6 s and every
+other run 0.1 to 0.3 s. They also end with ``BENCH PASS`` in the four-state
 simulator. The workload measures 18,458 cycles for the pass of four full
 records, against the limit of 18,500, and 99.7% of its decisions agree with
 the written bits.
@@ -205,13 +220,32 @@ Run                                       Pairs        Simulated time
 ========================================= ============ =============================
 ``+test=workload +seed=1``                18,432       44 us
 ``+test=rotation +seed=2``                810          20 us
-``+test=timing_loop +seed=3``             1,200        3 us
+``+test=timing_loop +seed=3``             1,800        7 us
 ``+test=backpressure +seed=4``            2,700        7 us
-``+test=core_reset`` (two runs)           about 830    11 us
+``+test=core_reset`` (two runs)           about 830    15 us
 ``+test=fabric_reset`` (two runs)         1,560        12 us
-``+test=errors`` (two runs)               about 1,950  30 us
-``+test=random`` (two runs)               about 3,500  13 to 15 us
+``+test=errors`` (two runs)               about 1,950  34 us
+``+test=random`` (two runs)               about 4,230  16 to 18 us
 ========================================= ============ =============================
+
+The mutation check of the sign-off draws 30 mutants over all modules and 20
+in the control logic. The runs catch 26 of the 30 and all 20 of the control
+draw, and each caught mutant fails at least two runs. The four survivors
+cannot be seen at the ports:
+
+- The upper clamp of the combiner's odd sample, with bit 4 of the scaled sum
+  held at 1. The bit does not change whether the sum lies above 511, so the
+  compare gives the same answer for every sum.
+- Two mutants of the lane window's refill: position 1 taking bit 4 set in a
+  cycle in which it stays empty, and position 0 being refilled or held
+  instead of shifted when exactly one sample is kept. Both act only in
+  cycles in which at most one sample stays in the window, and that happens
+  only while the window waits for the first word of a pass and holds x[-1]
+  = 0 alone.
+- The root clock gate of the back end held open. In all twelve runs the only
+  difference at the ports is a second change of the offered pair one cycle
+  after an abort that leaves the output FIFO empty, while ``so_valid`` is low
+  and the pair has no meaning.
 
 Line coverage of the RTL over all runs leaves out only the clamps of the
 phase error (10 bits), of the scaled samples ``z`` and of the weighted
@@ -239,3 +273,7 @@ Readings of the specification
 - ``PARITY`` is compared only for planted words well inside the records,
   because a lane may read a few words ahead of the window at the end of a
   pass.
+- The path from the capture port to the banks has a fixed depth, so the
+  number of the last three words taken before a core reset that reach the
+  bank does not depend on where the record is cut. The bench takes the
+  count of the first cut and expects it at the others.

@@ -800,6 +800,8 @@ module mrc_tb;
   localparam int FABRIC_WORDS = 360;
   localparam int ERROR_WORDS = 150;
   localparam int SATURATION_WORDS = 420;
+  localparam int WEAK_WORDS = 80;
+  localparam int SWEEP_WORDS = 50;
 
   // TEST STEPS
   // Steps and tests are methods of a class, which keeps the compiled bench small.
@@ -1425,6 +1427,10 @@ module mrc_tb;
       int          shorter_differ;
       int          longer_differ;
       int          step_index;
+      int          slips [4];
+      int          slip;
+      real         delay;
+      real         drift;
 
       initial_reset();
       configuration = reset_config();
@@ -1470,6 +1476,41 @@ module mrc_tb;
                TIMING_LOOP_DELAY + 1, differing_transfers(longer));
       check(differing_transfers(shorter) > 0, "the design matches the model with a timing loop one step shorter");
       check(differing_transfers(longer) > 0, "the design matches the model with a timing loop one step longer");
+
+      // PHASE SWEEP
+      // Over four passes every lane starts from every fourth integer part of PHASE, so that its window is primed
+      // from each fill level. The lanes drift against the reference in both directions, and fast loop gains on
+      // noisy records make the window slip by one, two and three samples.
+      channel = new(longint'(seed) * 211 + 3, 6 * SWEEP_WORDS);
+      slips = '{default: 0};
+      for (int sweep = 0; sweep < 4; sweep++) begin
+        for (int slot = 0; slot < LANES; slot++) begin
+          delay = channel.random.uniform() - 0.5;
+          drift = (slot == sweep) ? 0.0 : (slot % 2 == 1 ? 1.0 : -1.0) * (10000.0 + 20000.0 * channel.random.uniform());
+          load_slot(slot, channel.record(SWEEP_WORDS, delay, 1.0, drift, 2.5), 100);
+        end
+        configuration = reset_config();
+        configuration.ref_lane = 3'(sweep);
+        configuration.kp = 3'(sweep % 2);
+        configuration.ki = 4'(sweep / 2);
+        configuration.gain_loop_enable = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) configuration.phase[lane] = {4'(4 * sweep + lane), 12'(random.next())};
+        write_config(configuration);
+        pass_model.keep_traces = 1'b1;
+        start(0);
+        pass_model.keep_traces = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane != sweep) begin
+            for (int k = 1; k < pass_model.steps; k++) begin
+              slip = pass_model.lane_traces[lane][k].integer_part - pass_model.lane_traces[lane][k - 1].integer_part;
+              if (slip >= 1 && slip <= 3) slips[slip]++;
+            end
+          end
+        end
+        finish_pass($sformatf("phase sweep %0d", sweep), cycles);
+      end
+      $display("timing loop: the phase sweep slips %0d times by one sample, %0d by two and %0d by three", slips[1], slips[2], slips[3]);
+      check(slips[1] > 0 && slips[2] > 0 && slips[3] > 0, "bench: the phase sweep does not slip by one, two and three samples");
     endtask
 
     // BACKPRESSURE
@@ -1570,6 +1611,11 @@ module mrc_tb;
       int          ignored_before;
       int          first_okay;
       int          kept_words [4] = '{0, 1, 2, 100};
+      int          cut_slots [4] = '{3, 1, 1, 1};
+      int          cut_slot;
+      int          other_bank;
+      int          written;
+      int          first_written;
       bank_word_t  old_words [$];
 
       initial_reset();
@@ -1630,31 +1676,51 @@ module mrc_tb;
       start(5);
 
       // RESET IN MID-CAPTURE
-      // Slot 3 still holds its record beyond the new words, so the banks show where the writes stopped.
-      for (int index = 0; index < 200; index++) old_words.push_back(capture.slot_words[3][index]);
-      arm(3, 0);
-      queue_record(channel.noise_record(200));
-      while (capture_queue.size() >= 120) @(posedge clk);
-      ignored_before = capture_ignored;
-      core_reset_pulse(30);
-      capture_drain();
-      wait_core_flag_clear();
-      check(capture_ignored > ignored_before, "capture words sent during the core reset");
-      check(words_at_reset > 40 && words_at_reset < 200, "bench: core reset in mid-record");
-      // Words taken just before the reset may still be on their way to the bank, and the record is dropped anyway.
-      for (int index = words_at_reset - 6; index < words_at_reset + 4; index++) begin
-        if (index < words_at_reset - 3 || index >= words_at_reset) begin
-          expect_bank_word(9 + index % 3, index / 3, $sformatf("word %0d of a record cut by a core reset after %0d words", index, words_at_reset));
-        end else begin
-          debug_read(9 + index % 3, index / 3, word);
-          check(word === capture.slot_words[3][index] || word === old_words[index],
-                $sformatf("word %0d of a record cut by a core reset after %0d words", index, words_at_reset));
-          capture.slot_words[3][index] = word;
+      // The slot still holds its older record beyond the new words, so the banks show where the writes
+      // stopped. The cuts move by one word each, so that the last word in flight meets every bank of slot 1.
+      foreach (cut_slots[cut]) begin
+        cut_slot = cut_slots[cut];
+        old_words.delete();
+        for (int index = 0; index < 200; index++) old_words.push_back(capture.slot_words[cut_slot][index]);
+        arm(cut_slot, 0);
+        queue_record(channel.noise_record(200));
+        while (capture_queue.size() >= 120 - cut) @(posedge clk);
+        ignored_before = capture_ignored;
+        core_reset_pulse(30);
+        capture_drain();
+        wait_core_flag_clear();
+        check(capture_ignored > ignored_before, "capture words sent during the core reset");
+        check(words_at_reset > 40 && words_at_reset < 200, "bench: core reset in mid-record");
+        // A bank of another slot is read first, since a debug access must not disturb the banks it does not address.
+        other_bank = 3 * ((cut_slot + 1) % LANES);
+        expect_bank_word(other_bank, words_at_reset / 3, "bank of another slot after a record cut by a core reset");
+        // Words taken just before the reset may still be on their way to the bank, and the record is dropped
+        // anyway. The capture path has a fixed depth, so every cut leaves the same number of them unwritten.
+        written = 0;
+        for (int index = words_at_reset - 6; index < words_at_reset + 4; index++) begin
+          if (index < words_at_reset - 3 || index >= words_at_reset) begin
+            expect_bank_word(3 * cut_slot + index % 3, index / 3,
+                             $sformatf("word %0d of a record cut by a core reset after %0d words", index, words_at_reset));
+          end else begin
+            debug_read(3 * cut_slot + index % 3, index / 3, word);
+            check(word === capture.slot_words[cut_slot][index] || word === old_words[index],
+                  $sformatf("word %0d of a record cut by a core reset after %0d words", index, words_at_reset));
+            if (word === capture.slot_words[cut_slot][index] && word !== old_words[index]) begin
+              check(written == index - (words_at_reset - 3),
+                    $sformatf("word %0d written after an unwritten one before a core reset", index));
+              written++;
+            end
+            capture.slot_words[cut_slot][index] = word;
+          end
         end
+        if (cut == 0) first_written = written;
+        $display("core reset after %0d words of slot %0d: %0d of the last three words written", words_at_reset, cut_slot, written);
+        check(written == first_written, $sformatf("core reset after %0d words of slot %0d left %0d of the last three words written, another cut %0d",
+                                                   words_at_reset, cut_slot, written, first_written));
+        expect_status((1 << ST_ARMED) | (1 << ST_OPEN), 0, "after a core reset in mid-record");
+        expect_records();
+        expect_drops();
       end
-      expect_status((1 << ST_ARMED) | (1 << ST_OPEN), 0, "after a core reset in mid-record");
-      expect_records();
-      expect_drops();
 
       // RESET DURING PENDING HANDSHAKES
       load_lanes(channel, 60, 0);
@@ -1971,6 +2037,11 @@ module mrc_tb;
       expect_status((1 << ST_BUSY) | (1 << ST_DONE), (1 << ST_DONE), "after the pass behind a stale pair");
     endtask
 
+    // Word of a lane's record that takes its planted error, well inside the record
+    function automatic int planted_position(int lane, int index);
+      return 20 + 11 * index + lane;
+    endfunction
+
     task automatic test_errors();
       mrc_config_t configuration;
       mrc_config_t base_config;
@@ -2056,6 +2127,9 @@ module mrc_tb;
       debug_write(31, 3, bank_word(36'(random.next())));
       expect_bank_word(0, 3, "bank 0 after debug writes to banks 18 and 31");
       expect_bank_word(2, 3, "bank 2 after debug writes to banks 18 and 31");
+      // The same row of every bank, written in turn and read back after all writes, so that each write reaches its own bank only.
+      for (int bank = 0; bank < 18; bank++) debug_write(bank, 1000, bank_word(36'(random.next())));
+      for (int bank = 0; bank < 18; bank++) expect_bank_word(bank, 1000, "row 1000 of every bank after debug writes to all banks");
       debug_read(12, 5, word);
       debug_read(18, 3, word);
       checks++;
@@ -2142,14 +2216,21 @@ module mrc_tb;
       expect_drops();
 
       // PARITY ERRORS PLANTED THROUGH DEBUG WRITES
+      // Each lane gets errors in all three 12-bit groups, in data bits and in parity bits, and in each of its banks.
       for (int slot = 0; slot < 5; slot++) load_slot(slot, channel.record(ERROR_WORDS, 0.3 * slot - 0.6, 1.0, 0.0, 1.5), 100);
       for (int lane = 0; lane < LANES; lane++) begin
-        planted[lane] = lane;
-        for (int index = 0; index < lane; index++) begin
+        planted[lane] = 3 + lane;
+        for (int index = 0; index < planted[lane]; index++) begin
           int position;
-          position = 20 + 37 * index + lane;
+          int group;
+          position = planted_position(lane, index);
+          group = index % 3;
           word = capture.debug_read(3 * lane + position % 3, position / 3);
-          word[0] = !word[0];
+          if ((index + lane) % 2 == 0) begin
+            word[12 * group + (5 * index + lane) % 12] = !word[12 * group + (5 * index + lane) % 12];
+          end else begin
+            word[36 + group] = !word[36 + group];
+          end
           debug_write(3 * lane + position % 3, position / 3, word);
         end
       end
@@ -2212,9 +2293,9 @@ module mrc_tb;
 
       // Mending the planted words clears the parity counts at the next start.
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int index = 0; index < lane; index++) begin
+        for (int index = 0; index < planted[lane]; index++) begin
           int position;
-          position = 20 + 37 * index + lane;
+          position = planted_position(lane, index);
           word = capture.debug_read(3 * lane + position % 3, position / 3);
           debug_write(3 * lane + position % 3, position / 3, bank_word(word[35:0]));
         end
@@ -2229,7 +2310,7 @@ module mrc_tb;
       configuration.slot_of_lane[3] = 3'd4;
       write_config(configuration);
       start(3);
-      arm(0, 7);
+      for (int slot = 0; slot < LANES; slot++) arm(slot, 7);
       arm(4, 0);
       queue_record(channel.record(40, 0.0, 1.0, 0.0, 1.0), 200);
       debug_read(5, 10, word);
@@ -2294,6 +2375,7 @@ module mrc_tb;
       read_channel channel;
       longint      cycles;
       int          words;
+      int          limits [4];
 
       initial_reset();
       channel = new(longint'(seed) * 7 + 1, 6 * 400);
@@ -2315,6 +2397,23 @@ module mrc_tb;
         ready_permille = 1000;
         $display("random pass %0d: lanes %b, reference %0d, %0d pairs in %0d cycles", pass, configuration.lane_enable,
                  configuration.ref_lane, expected_pairs.size(), cycles);
+      end
+
+      // WEAK SIGNAL
+      // With weights of a few units the detector sees little more than noise, so its survivors stay apart for
+      // many steps and the reliabilities come from competitors of every rank. Under this target the nearest
+      // competitor that differs from the winner is often the third one, behind two that agree with it.
+      for (int slot = 0; slot < LANES; slot++) begin
+        load_slot(slot, channel.record(WEAK_WORDS, 2.0 * channel.random.uniform() - 1.0, 1.0, 0.0, 3.0), 100);
+      end
+      for (int shift = 0; shift < 3; shift++) begin
+        configuration = reset_config();
+        configuration.gain_loop_enable = 1'b0;
+        configuration.target = {6'(-13), 6'(7), 6'(7), 6'(-15)};
+        configuration.rel_shift = 3'(shift);
+        for (int lane = 0; lane < LANES; lane++) configuration.weight[lane] = 8'(random.range(2, 6));
+        write_config(configuration);
+        run_pass($sformatf("pass with a weak signal and REL_SHIFT %0d", shift), cycles);
       end
 
       // SATURATION
@@ -2342,7 +2441,20 @@ module mrc_tb;
         configuration.gain[lane] = 12'd4095;
       end
       write_config(configuration);
-      run_pass("pass with the combiner at its limits", cycles);
+      pass_model.keep_traces = 1'b1;
+      start(0);
+      pass_model.keep_traces = 1'b0;
+      limits = '{default: 0};
+      for (int k = 0; k < pass_model.steps; k++) begin
+        if (pass_model.step_traces[k].s0 == 511) limits[0]++;
+        if (pass_model.step_traces[k].s0 == -511) limits[1]++;
+        if (pass_model.step_traces[k].s1 == 511) limits[2]++;
+        if (pass_model.step_traces[k].s1 == -511) limits[3]++;
+      end
+      $display("combiner limits: s[2k] at +511 in %0d steps and at -511 in %0d, s[2k+1] at +511 in %0d and at -511 in %0d",
+               limits[0], limits[1], limits[2], limits[3]);
+      check(limits[0] > 0 && limits[1] > 0 && limits[2] > 0 && limits[3] > 0, "bench: the combiner does not reach both limits on both samples");
+      finish_pass("pass with the combiner at its limits", cycles);
       configuration.gain_loop_enable = 1'b1;
       configuration.gain_target = 8'd0;
       configuration.kg = 4'd0;
