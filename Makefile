@@ -17,7 +17,7 @@ ASAP7_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
   $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cts route final ci ci-flow equiv early slvt signoff clean FORCE
+.PHONY: all synth cts route eco final gds final-picture ci ci-flow equiv early slvt signoff clean FORCE
 
 all: final
 
@@ -46,9 +46,11 @@ include flow/layout.mk
 # CLOCK TREE, ROUTING AND FINAL DATABASE
 # Each stage reads the database of the one before and saves its own. The
 # final stage also writes the DEF and the netlist that sign-off reads.
+STAGE_SCRIPTS := flow/lib/flow.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/tree.tcl flow/mrc/setup.tcl flow/mrc/clock.tcl
+
 define stage
 $(BUILD)/$(1)/inputs.stamp: $(2) FORCE
-	@$$(STAMP) $$@ $(2) flow/mrc/$(1).tcl flow/lib/flow.tcl flow/mrc/setup.tcl $$(SDC_FILES) \
+	@$$(STAMP) $$@ $(2) flow/mrc/$(1).tcl $$(STAGE_SCRIPTS) $$(SDC_FILES) \
 	  $$(wildcard $$(FLOW_HOOKS)/$(1).tcl) --text "$$(ROUTER_VERSION)" --text "threads $$(FLOW_THREADS)"
 
 $(BUILD)/$(1)/$$(BLOCK).odb: $(BUILD)/$(1)/inputs.stamp
@@ -58,11 +60,65 @@ $(BUILD)/$(1)/$$(BLOCK).odb: $(BUILD)/$(1)/inputs.stamp
 $(1): $(BUILD)/$(1)/$$(BLOCK).odb
 endef
 
+# The final stage takes the routed database, or that of the ECO with
+# ROUTED=eco.
+ROUTED ?= route
+
 $(eval $(call stage,cts,$(PLACE_DB)))
 $(eval $(call stage,route,$(BUILD)/cts/$(BLOCK).odb))
-$(eval $(call stage,final,$(BUILD)/route/$(BLOCK).odb))
+$(eval $(call stage,final,$(BUILD)/$(ROUTED)/$(BLOCK).odb))
 
-FINAL_NETLIST := $(BUILD)/final/$(BLOCK).v
+# ECO
+# A round of repair on the routed database for the last misses. Given
+# ECO_PARASITICS, the parasitics folder of a sign-off run, it reads the wires
+# as sign-off extracted them.
+ECO := $(BUILD)/eco
+ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+
+$(ECO)/inputs.stamp: $(BUILD)/route/$(BLOCK).odb FORCE
+	@$(STAMP) $@ $(BUILD)/route/$(BLOCK).odb $(ECO_SPEF) flow/mrc/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILES) \
+	  $(wildcard $(FLOW_HOOKS)/eco.tcl) --text "$(ROUTER_VERSION)" --text "threads $(FLOW_THREADS)"
+
+$(ECO)/$(BLOCK).odb: $(ECO)/inputs.stamp
+	FLOW_IN=$(BUILD)/route/$(BLOCK).odb FLOW_OUT=$(ECO) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)) \
+	  $(ROUTER) flow/mrc/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+
+eco: $(ECO)/$(BLOCK).odb
+
+FINAL := $(BUILD)/final
+FINAL_DEF := $(FINAL)/$(BLOCK).def
+FINAL_NETLIST := $(FINAL)/$(BLOCK).v
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL)/$(BLOCK).odb ;
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and puts the
+# cells' own layouts in. The banks have none in the kit and stay black boxes.
+FINAL_GDS := $(FINAL)/$(BLOCK).gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL)/gds.stamp: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ $(FINAL_DEF) flow/lib/gds.py $(GDS_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --text "$$(klayout -v)"
+
+$(FINAL_GDS): $(FINAL)/gds.stamp
+	klayout -zz -r flow/lib/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd layout_def=$(FINAL_DEF) -rd cells="$(CELL_GDS)" -rd top=$(BLOCK) -rd empty='fakeram7_.*' \
+	  -rd out=$@ > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	tail -1 $(FINAL)/gds.log
+
+gds: $(FINAL_GDS)
+final: $(FINAL_GDS)
+
+# The routed block, drawn as the placed one is.
+FINAL_PICTURE := $(FINAL)/$(BLOCK).png
+
+$(FINAL_PICTURE): $(FINAL_DEF) flow/lib/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL)/picture.log; exit 1; }
+
+final-picture: $(FINAL_PICTURE)
 
 # CHECKS
 # The flow through global placement, held to its constraints, macros and
@@ -93,7 +149,7 @@ early: $(PLACE_DEF)
 slvt: $(FINAL_NETLIST)
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)
 
-signoff: final
+signoff: $(FINAL_GDS)
 	signoff run signoff/mrc.toml -j $(FLOW_THREADS)
 	$(MAKE) slvt
 
