@@ -9,6 +9,8 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 SYNTHESIZE = gatesyn tools/synth.tcl
 ROUTER = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 SIMULATOR = poppy
+# SIMULATE_TOP takes the top module, then the files, and runs in four states.
+SIMULATE_TOP = poppy sim --top
 export FLOW_HOOKS := tools/hooks
 
 .PHONY: tools-check eqcheck
