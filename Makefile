@@ -17,7 +17,7 @@ ASAP7_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
   $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cts route eco final gds final-picture ci ci-flow equiv early slvt signoff clean FORCE
+.PHONY: all synth cts route eco final gds final-picture doc-picture ci ci-flow equiv early slvt signoff clean FORCE
 
 all: final
 
@@ -42,6 +42,7 @@ synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN AND PLACEMENT
 include flow/layout.mk
+include scripts/checks.mk
 
 # CLOCK TREE, ROUTING AND FINAL DATABASE
 # Each stage reads the database of the one before and saves its own. The
@@ -120,6 +121,12 @@ $(FINAL_PICTURE): $(FINAL_DEF) flow/lib/picture.tcl
 
 final-picture: $(FINAL_PICTURE)
 
+# The small picture of the README, committed with the figures it shows.
+doc-picture: $(FINAL_DEF) flow/lib/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=640 PICTURE_LEFS="$(LAYOUT_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(FINAL)/doc_picture.log 2>&1 \
+	  || { tail -20 $(FINAL)/doc_picture.log; exit 1; }
+
 # CHECKS
 # The flow through global placement, held to its constraints, macros and
 # supplies. A check that stops early fails.
@@ -158,7 +165,7 @@ CI_FAILED := $(BUILD)/ci.failed
 
 ci:
 	@mkdir -p $(BUILD) && rm -f $(CI_FAILED)
-	signoff run signoff/mrc.toml -j $(FLOW_THREADS) --only lock,design,bench,mutants \
+	signoff run signoff/mrc.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci || echo signoff >> $(CI_FAILED)
 	$(MAKE) ci-flow || echo ci-flow >> $(CI_FAILED)
 	$(MAKE) equiv || echo equiv >> $(CI_FAILED)

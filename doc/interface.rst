@@ -193,5 +193,10 @@ Command while ``core_reset`` is set               ERROR, no effect
 Fabric reset during a pending command             request dropped; the command is done if the core had taken it
 ================================================= ==============================================================
 
+``PARITY[l]`` counts the failed parity checks of the words that lane ``l``
+has read in the pass. A lane reads up to eight words ahead of its sample
+window, so when its record is longer than the pass needs, words past the
+last one used may be counted too.
+
 A debug read returns the bank word as stored, parity bits included. A debug
 write stores all 39 bits as given, so parity errors can be planted.

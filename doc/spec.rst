@@ -510,8 +510,12 @@ row, two rows of nine need more area, and no 1.3:1 outline that holds the
 banks upright reaches 25%. We keep the target, measure it from the first
 floorplan and carry the miss with its figure and cause. The logic is placed
 compactly under the bank row, and the rest of the band takes decap, which the
-utilization figure does not count. The exact outline and the measured figure
-are in the run records.
+utilization figure does not count.
+
+The outline fixed at RTL freeze is a die of 424.281 x 326.370 um, with the core
+from (2.160, 2.160) to (422.118, 324.000) um. The banks' feet stand at
+157.376 um, and the logic band runs from the core's foot to the banks' halo
+at 155.376 um. The measured utilization is in the run records.
 
 Power grid
 ~~~~~~~~~~
