@@ -11,6 +11,8 @@ ROUTER = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 SIMULATOR = poppy
 # SIMULATE_TOP takes the top module, then the files, and runs in four states.
 SIMULATE_TOP = poppy sim --top
+# SIMULATE_NETLIST does the same for a netlist, with its cells at zero delay.
+SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --top
 export FLOW_HOOKS := tools/hooks
 
 .PHONY: tools-check eqcheck
