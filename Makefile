@@ -17,7 +17,7 @@ ASAP7_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
   $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cts route eco final gds final-picture doc-picture ci ci-flow equiv early slvt signoff clean FORCE
+.PHONY: all synth cts route eco final gds final-picture doc-picture ci ci-flow equiv early slvt signoff views clean FORCE
 
 all: final
 
@@ -127,6 +127,34 @@ doc-picture: $(FINAL_DEF) flow/lib/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(FINAL)/doc_picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/doc_picture.log; exit 1; }
 
+# VIEWS
+# What a top needs of the block: the abstract, a timing model of each corner,
+# and the layout, netlist, parasitics and constraints of the final database.
+# The models are timed in functional mode. The stage keeps a thread count of
+# its own, so that a change of the flow's count does not rebuild the views.
+VIEWS := $(BUILD)/views
+VIEWS_THREADS := 4
+VIEWS_SDC := constraints/mrc_func.sdc
+MODE_SDC_FILES := $(VIEWS_SDC) constraints/mrc_shift.sdc constraints/mrc_base.sdc constraints/mrc_environment.sdc
+FINAL_SPEF := $(FINAL)/$(BLOCK).spef
+VIEWS_LIBS := $(VIEWS)/$(BLOCK)_SS.lib $(VIEWS)/$(BLOCK)_FF.lib
+
+$(VIEWS)/inputs.stamp: $(FINAL)/$(BLOCK).odb FORCE
+	@$(STAMP) $@ $(FINAL)/$(BLOCK).odb $(FINAL_SPEF) flow/mrc/views.tcl flow/lib/flow.tcl flow/mrc/setup.tcl \
+	  $(MODE_SDC_FILES) $(wildcard $(FLOW_HOOKS)/views.tcl) --text "$(ROUTER_VERSION)" --text "threads $(VIEWS_THREADS)"
+
+# Each corner runs alone, and the slow one also writes the abstract.
+$(VIEWS_LIBS): private FLOW_THREADS = $(VIEWS_THREADS)
+$(VIEWS)/$(BLOCK)_%.lib: $(VIEWS)/inputs.stamp
+	FLOW_IN=$(FINAL)/$(BLOCK).odb FLOW_OUT=$(VIEWS) FLOW_SDC=$(VIEWS_SDC) \
+	  VIEWS_CORNER=$(if $(filter SS,$*),slow,fast) VIEWS_SPEF=$(FINAL_SPEF) \
+	  $(ROUTER) flow/mrc/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+$(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_SS.lib ;
+
+views: $(VIEWS_LIBS) $(VIEWS)/$(BLOCK).lef $(FINAL_GDS)
+	cp -p -u $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(MODE_SDC_FILES) $(VIEWS)
+
 # CHECKS
 # The flow through global placement, held to its constraints, macros and
 # supplies. A check that stops early fails.
@@ -156,9 +184,17 @@ early: $(PLACE_DEF)
 slvt: $(FINAL_NETLIST)
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)
 
+# The whole sign-off, then the project's own checks on the final layout.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff: $(FINAL_GDS)
-	signoff run signoff/mrc.toml -j $(FLOW_THREADS)
-	$(MAKE) slvt
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/mrc.toml -j $(FLOW_THREADS) || echo signoff >> $(SIGNOFF_FAILED)
+	$(MAKE) slvt || echo slvt >> $(SIGNOFF_FAILED)
+	$(MAKE) checks CHECKS_STAGE=final CHECKS_SPEF=$(BUILD)/final/$(BLOCK).spef || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: pass"
 
 # Every step runs, so that one report shows all that failed.
 CI_FAILED := $(BUILD)/ci.failed

@@ -94,58 +94,54 @@ $(BANK_TIMING)/pass: scripts/bank_timing.tcl FORCE
 bank-timing: $(BANK_TIMING)/pass
 
 # IDLE POWER
-# The workload runs on the RTL for its figures and BENCH PASS, with the
-# design's ports recorded at every step. The netlist alone then replays the
-# ports, checks that its outputs follow the RTL, and records its activity
-# from time zero up to each edge of the idle window and of the sustained
-# pass. A window is the difference of the records at its edges. Verilator
-# stops with an internal error when it traces the netlist inside the bench,
-# hence the replay. Both runs start from random states, which differ, so the
-# outputs are compared from the idle window on, when both resets have acted.
+# The workload runs on the RTL for its window figures and BENCH PASS. The
+# netlist then runs the same workload in the four-state simulator twice, once
+# dumping its activity over the idle window and once over the middle 2 us of
+# the sustained pass, and standard-cell power is taken for each at SS.
 IDLE_POWER := $(CHECKS)/idle_power
-IDLE_POWER_START := +verilator+rand+reset+2 +verilator+seed+1
-IDLE_POWER_RUN := $(IDLE_POWER_START) +test=workload +seed=1 +period_ns=0.941
 IDLE_POWER_LIMIT := 15
+IDLE_POWER_RUN := +test=workload +seed=1 +period_ns=0.941
+IDLE_POWER_SCOPE := idle_power_window/bench/dut
 BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_L.sv $(RTL) model/fakeram7_2048x39.sv model/mrc_model_pkg.sv tb/mrc_tb.sv
+WINDOW_FILES = $(SIM_NETLIST)/cells.v model/fakeram7_2048x39.sv $(SIM_NETLIST)/$(BLOCK).v model/mrc_model_pkg.sv \
+  tb/mrc_tb.sv scripts/idle_power_window.sv
 
-$(IDLE_POWER)/bench/idle_power: $(BENCH_FILES) scripts/idle_power.cpp scripts/idle_power.vlt
+$(IDLE_POWER)/bench/mrc_tb: $(BENCH_FILES)
 	mkdir -p $(IDLE_POWER)
-	verilator --cc --exe --build --vpi $(VERILATOR_GATES) --top-module mrc_tb -Mdir $(IDLE_POWER)/bench \
-	  -o idle_power scripts/idle_power.vlt $(BENCH_FILES) scripts/idle_power.cpp \
-	  > $(IDLE_POWER)/bench.log 2>&1 || { tail -20 $(IDLE_POWER)/bench.log; exit 1; }
+	verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module mrc_tb -Mdir $(IDLE_POWER)/bench -o mrc_tb $(BENCH_FILES) > $(IDLE_POWER)/bench.log 2>&1 \
+	  || { tail -20 $(IDLE_POWER)/bench.log; exit 1; }
 
-$(IDLE_POWER)/replay/replay: $(GATE_FILES) scripts/idle_power.replay.cpp
-	mkdir -p $(IDLE_POWER)
-	verilator --cc --exe --build $(VERILATOR_GATES) --trace-saif --trace-underscore --top-module $(BLOCK) \
-	  -Mdir $(IDLE_POWER)/replay -o replay $(GATE_FILES) scripts/idle_power.replay.cpp \
-	  > $(IDLE_POWER)/replay.log 2>&1 || { tail -20 $(IDLE_POWER)/replay.log; exit 1; }
-
-$(IDLE_POWER)/figures.log $(IDLE_POWER)/ports.txt &: $(IDLE_POWER)/bench/idle_power
-	$(IDLE_POWER)/bench/idle_power $(IDLE_POWER_RUN) +ports_file=$(IDLE_POWER)/ports.txt \
-	  > $(IDLE_POWER)/workload.log 2>&1 || { tail -20 $(IDLE_POWER)/workload.log; exit 1; }
-	grep -q "^BENCH PASS" $(IDLE_POWER)/workload.log || { grep "CHECK FAILED\|^BENCH" $(IDLE_POWER)/workload.log; exit 1; }
-	grep "^FIGURE" $(IDLE_POWER)/workload.log > $(IDLE_POWER)/figures.log
+$(IDLE_POWER)/figures.log: $(IDLE_POWER)/bench/mrc_tb
+	$(IDLE_POWER)/bench/mrc_tb $(IDLE_POWER_RUN) > $(IDLE_POWER)/workload.log 2>&1 \
+	  || { tail -20 $(IDLE_POWER)/workload.log; exit 1; }
+	grep -q "^BENCH PASS" $(IDLE_POWER)/workload.log && ! grep -q "BENCH FAIL" $(IDLE_POWER)/workload.log \
+	  || { tail -5 $(IDLE_POWER)/workload.log; exit 1; }
+	grep "^FIGURE" $(IDLE_POWER)/workload.log > $@
 
 figure = $$(awk '$$2 == "$(1)_ns" { print $$3 }' $(IDLE_POWER)/figures.log)
+pass_from = $$(awk '$$2 == "pass_start_ns" { s = $$3 } $$2 == "pass_end_ns" { e = $$3 } END { print (s + e) / 2 - 1000 }' $(IDLE_POWER)/figures.log)
+pass_to = $$(awk '$$2 == "pass_start_ns" { s = $$3 } $$2 == "pass_end_ns" { e = $$3 } END { print (s + e) / 2 + 1000 }' $(IDLE_POWER)/figures.log)
 
-$(IDLE_POWER)/idle.saif $(IDLE_POWER)/pass.saif &: $(IDLE_POWER)/replay/replay $(IDLE_POWER)/ports.txt scripts/idle_power.py
-	pids=; for edge in idle_start idle_end pass_start pass_end; do \
-	  $(IDLE_POWER)/replay/replay $(IDLE_POWER_START) +ports_file=$(IDLE_POWER)/ports.txt \
-	    +compare_from_ns=$(call figure,idle_start) +saif_file=$(IDLE_POWER)/$$edge.saif \
-	    +saif_until_ns=$$(awk -v name=$${edge}_ns '$$2 == name { print $$3 }' $(IDLE_POWER)/figures.log) \
-	    > $(IDLE_POWER)/$$edge.log 2>&1 & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	  cat $(IDLE_POWER)/idle_start.log $(IDLE_POWER)/idle_end.log $(IDLE_POWER)/pass_start.log $(IDLE_POWER)/pass_end.log; \
-	  exit $$status
-	python3 scripts/idle_power.py $(IDLE_POWER)/idle_start.saif $(IDLE_POWER)/idle_end.saif $(IDLE_POWER)/idle.saif
-	python3 scripts/idle_power.py $(IDLE_POWER)/pass_start.saif $(IDLE_POWER)/pass_end.saif $(IDLE_POWER)/pass.saif
+$(IDLE_POWER)/idle.vcd $(IDLE_POWER)/pass.vcd &: $(WINDOW_FILES) $(IDLE_POWER)/figures.log
+	$(SIMULATE_NETLIST) idle_power_window $(WINDOW_FILES) $(IDLE_POWER_RUN) \
+	  +from_ns=$(call figure,idle_start) +to_ns=$(call figure,idle_end) +vcd_file=$(abspath $(IDLE_POWER))/idle.vcd \
+	  > $(IDLE_POWER)/idle.log 2>&1 & idle=$$!; \
+	$(SIMULATE_NETLIST) idle_power_window $(WINDOW_FILES) $(IDLE_POWER_RUN) \
+	  +from_ns=$(pass_from) +to_ns=$(pass_to) +vcd_file=$(abspath $(IDLE_POWER))/pass.vcd \
+	  > $(IDLE_POWER)/pass.log 2>&1 & pass=$$!; \
+	status=0; wait $$idle || status=1; wait $$pass || status=1; \
+	grep -h "^WINDOW\|Error\|BENCH FAIL" $(IDLE_POWER)/idle.log $(IDLE_POWER)/pass.log; \
+	grep -q "^WINDOW" $(IDLE_POWER)/idle.log && grep -q "^WINDOW" $(IDLE_POWER)/pass.log || status=1; \
+	! grep -q "BENCH FAIL\|Error" $(IDLE_POWER)/idle.log $(IDLE_POWER)/pass.log || status=1; \
+	exit $$status
 
-$(IDLE_POWER)/pass: $(IDLE_POWER)/idle.saif $(IDLE_POWER)/pass.saif scripts/idle_power.tcl FORCE
+$(IDLE_POWER)/pass: $(IDLE_POWER)/idle.vcd $(IDLE_POWER)/pass.vcd scripts/idle_power.tcl FORCE
 	rm -f $@
 	$(CHECKS_ENV) CHECK_REPORT=$(CHECKS)/idle_power.txt FLOW_THREADS=$(CHECKS_THREADS) \
-	  CHECK_SAIF_IDLE=$(IDLE_POWER)/idle.saif CHECK_SAIF_PASS=$(IDLE_POWER)/pass.saif CHECK_SAIF_SCOPE=TOP/$(BLOCK) \
+	  CHECK_VCD_IDLE=$(IDLE_POWER)/idle.vcd CHECK_VCD_PASS=$(IDLE_POWER)/pass.vcd CHECK_VCD_SCOPE=$(IDLE_POWER_SCOPE) \
 	  CHECK_WINDOW_IDLE="$(call figure,idle_start) to $(call figure,idle_end)" \
-	  CHECK_WINDOW_PASS="$(call figure,pass_start) to $(call figure,pass_end)" \
+	  CHECK_WINDOW_PASS="$(pass_from) to $(pass_to)" \
 	  CHECK_IDLE_LIMIT=$(IDLE_POWER_LIMIT) $(ROUTER) scripts/idle_power.tcl > $(IDLE_POWER)/power.log 2>&1; \
 	  status=$$?; grep "^idle power\|Error" $(IDLE_POWER)/power.log; exit $$status
 	touch $@
