@@ -78,3 +78,23 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,543
      - ``signoff-first.rst``
+   * - Idle-power ratio
+     - ``93db90b``
+     - final netlist, power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``idle-power.rst``
+   * - Whole sign-off with record
+     - ``93db90b``
+     - sign-off
+     - +38.7
+     - 0
+     - +6.0
+     - 18 edges, free tracks left
+     - 0
+     - 9,543
+     - ``signoff-final.rst``
