@@ -18,13 +18,13 @@ the arithmetic of the datapath and the floorplan.
 Clocks and modes
 ----------------
 
-========== ============== ========= ============================================
-Clock      Port           Period    Domain
-========== ============== ========= ============================================
-``clk``    ``clk``        941 ps    core: capture, crossbar, lanes, detector
-``hclk``   ``hclk``       4.0 ns    fabric: AHB-Lite slave, configuration
-``scan_clk`` ``clk``, ``hclk`` 10 ns shift mode only
-========== ============== ========= ============================================
+============ ==================== ========= ==========================================
+Clock        Port                 Period    Domain
+============ ==================== ========= ==========================================
+``clk``      ``clk``              941 ps    core: capture, crossbar, lanes, detector
+``hclk``     ``hclk``             4.0 ns    fabric: AHB-Lite slave, configuration
+``scan_clk`` ``clk`` and ``hclk`` 10 ns     shift mode only
+============ ==================== ========= ==========================================
 
 ``clk`` and ``hclk`` are asynchronous to each other. Every signal that crosses
 between them goes through a two-flop synchronizer (``mrc_sync``) or is held
