@@ -27,7 +27,7 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 
      - 
      - 53,696 cells
-     - ``trial-synthesis.rst``
+     - Trial synthesis and the lane count
    * - Floorplan attempts
      - ``0a252f0``
      - placement
@@ -37,7 +37,7 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 
      - 
      - 9,376
-     - ``floorplan-attempts.rst``
+     - Floorplan attempts at the utilization target
    * - Placement in CI, clean checkout
      - ``53e90e4``
      - placement
@@ -47,7 +47,7 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 
      - 
      - 9,120
-     - (CI log)
+     - the CI log of that commit
    * - First routing
      - ``0a252f0``
      - routed
@@ -57,7 +57,7 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 32 edges, free tracks left
      - 0
      - 9,687
-     - ``route-first.rst``
+     - First routed layout
    * - Clock tree balance
      - ``53e90e4``
      - routed, sign-off timing
@@ -67,7 +67,7 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 18 edges, free tracks left
      - 0
      - 9,543
-     - ``clock-balance.rst``
+     - Clock tree balance
    * - First whole sign-off
      - ``53e90e4``
      - sign-off
@@ -77,7 +77,7 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 18 edges, free tracks left
      - 0
      - 9,543
-     - ``signoff-first.rst``
+     - First whole sign-off
    * - Idle-power ratio
      - ``93db90b``
      - final netlist, power
@@ -87,7 +87,7 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 
      - 
      - 
-     - ``idle-power.rst``
+     - Idle-power ratio
    * - Whole sign-off with record
      - ``93db90b``
      - sign-off
@@ -97,4 +97,4 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 18 edges, free tracks left
      - 0
      - 9,543
-     - ``signoff-final.rst``
+     - Whole sign-off with record
