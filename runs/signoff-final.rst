@@ -73,6 +73,17 @@ the placed-flow check on a constraint that matches nothing, on missing
 pin, the equivalence check on a netlist with one gate changed, and the feed
 points on a DEF without a grid.
 
-What was not run: ``make signoff`` from a clean checkout in one go. The
-stages were built by ``make`` stage by stage on this machine, and the
-sign-off and the checks were run on that build.
+Clean rebuild
+-------------
+
+``make signoff`` then ran from a fresh clone of commit ``b7fea12`` with an
+empty build folder: synthesis, floorplan, placement, clock tree, routing, the
+final database and the GDS, then the whole sign-off with eight jobs in 47
+minutes. It gave the same verdict, with every recorded figure within the 2%
+of the record check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2805 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -49,6 +49,7 @@ $(SCAN_SHIFT)/chains.args: $(SIM_NETLIST)/$(BLOCK).v scripts/scan_shift.py
 	  --output $(SCAN_SHIFT)/chains.txt --plusargs $@
 
 $(SCAN_SHIFT)/obj/scan_shift: $(GATE_FILES) scripts/scan_shift.sv
+	mkdir -p $(SCAN_SHIFT)
 	verilator --binary $(VERILATOR_GATES) --top-module scan_shift_tb -Mdir $(SCAN_SHIFT)/obj -o scan_shift \
 	  $(GATE_FILES) scripts/scan_shift.sv > $(SCAN_SHIFT)/build.log 2>&1 || { tail -20 $(SCAN_SHIFT)/build.log; exit 1; }
 
