@@ -87,3 +87,9 @@ of the record check:
    PASS  drc          3 of 3 items passed, 2805 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own-checks step then stopped on a missing scan-shift folder, which only an
+empty build folder shows. With the folder made first, ``make checks`` on that
+clone passed every check, with the same figures as above (the scan shift of
+all eight chains, no unknown after reset, 72 bank path groups at two corners
+with no fault, and an idle-power ratio of 6.4%).
