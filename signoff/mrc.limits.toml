@@ -62,3 +62,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 18500
+
+[[goal]]
+figure = "die_area_um2"
+max = 138473
