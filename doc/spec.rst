@@ -499,6 +499,12 @@ edge.
 Sizes
 ~~~~~
 
+The planned size is about 52,000 standard cells after synthesis. The size
+limit is set at twice that, 104,000 cells, because synthesis settings alone
+(the mapping script, register keeping, the mix of threshold flavors) move the
+count by about half, and the limit must not decide those settings. Synthesis
+gives 53,653 cells at four lanes.
+
 Eighteen banks of 20.33 x 166.6 um need 366 um of width, and nine channels of
 about 6 um bring the row to about 420 um. A 1.3:1 outline of that width is
 about 326 um high, which leaves a logic band of about 150 um under the row.
