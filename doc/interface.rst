@@ -53,8 +53,10 @@ Soft output
 A pair is transferred in every ``clk`` cycle in which ``so_valid`` and
 ``so_ready`` are both high. Once ``so_valid`` is high, it and the pair stay
 until the transfer, except at a core reset, which drops ``so_valid`` at once.
-``so_valid`` may rise whether or not ``so_ready`` is high. ``so_first``,
-``so_last``, ``so_dec`` and ``so_rel`` are meaningful only with ``so_valid``.
+``so_valid`` may rise whether or not ``so_ready`` is high. While
+``so_valid`` is low, ``so_first``, ``so_last``, ``so_dec`` and ``so_rel``
+carry no meaning. They may change in any such cycle, also after the last
+pair of a pass or after an abort, and the decoder must not use them.
 ``so_first`` and ``so_last`` are both high on the pair of a pass that has
 only one pair, which cannot happen, since a record holds six samples or more.
 

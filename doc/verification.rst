@@ -229,23 +229,54 @@ Run                                       Pairs        Simulated time
 ========================================= ============ =============================
 
 The mutation check of the sign-off draws 30 mutants over all modules and 20
-in the control logic. The runs catch 26 of the 30 and all 20 of the control
-draw, and each caught mutant fails at least two runs. The four survivors
-cannot be seen at the ports:
+in the control logic. Its last run took the bench and mutants groups alone,
+on the RTL and bench of this revision, and gave the same result as the whole
+sign-off on the final layout. The runs catch 26 of the 30, exactly the bar,
+and all 20 of the control draw. Each caught mutant fails at least two of the
+twelve runs, and with no mutant every run passes. Two mutants of the first
+draw and one of the control draw were set aside by the check's own rule for
+bank pins and scan mode, and redrawn.
 
-- The upper clamp of the combiner's odd sample, with bit 4 of the scaled sum
-  held at 1. The bit does not change whether the sum lies above 511, so the
-  compare gives the same answer for every sum.
-- Two mutants of the lane window's refill: position 1 taking bit 4 set in a
-  cycle in which it stays empty, and position 0 being refilled or held
-  instead of shifted when exactly one sample is kept. Both act only in
-  cycles in which at most one sample stays in the window, and that happens
-  only while the window waits for the first word of a pass and holds x[-1]
-  = 0 alone.
-- The root clock gate of the back end held open. In all twelve runs the only
-  difference at the ports is a second change of the offered pair one cycle
-  after an abort that leaves the output FIFO empty, while ``so_valid`` is low
-  and the pair has no meaning.
+The four survivors leave every specified output unchanged, so no test can
+catch them. Three are equivalent at the ports, and the check's proof ran out
+of time on them. The fourth changes only bits that have no meaning in the
+cycles where it acts. We also compared every output in every cycle of the
+twelve runs with and without each survivor. Mutants 2, 10 and 31 change
+nothing, and mutant 3 changes ``so_dec`` and ``so_rel`` only while
+``so_valid`` is low, in the two ``errors`` runs.
+
+- Mutant 10, the upper clamp of the combiner's odd sample with bit 4 of the
+  scaled sum held at 1. Setting bit 4 cannot move a value across 511. A value
+  of 0 to 511 keeps bits 9 and up at 0, a larger one only grows, and a
+  negative one stays negative, so the compare gives the same answer for
+  every sum.
+- Mutant 2, position 1 of lane 2's window taking bit 4 set when it is
+  neither shifted into nor refilled. That happens only when at most one
+  sample is kept and no word arrives, so position 1 holds no sample. The
+  next word fills the window from the kept count up and overwrites position
+  1 before it holds a sample, and a step reads positions 0 to 4 only with
+  five samples or more.
+- Mutant 31, position 0 of lane 3's window being refilled from a spare place
+  (0) or held, instead of shifted, when exactly one sample is kept. A step
+  keeps at least two, since it needs five samples and slips at most three.
+  After the first word of a pass the word FIFO never runs dry during priming,
+  because the lane's reads bring a word a cycle until the FIFO is full and
+  the window drops at most three samples a cycle, so the window holds at
+  least four samples there. Exactly one is kept only between a start with an
+  integer phase of 0 and the first word, where the shift is 0 and position 0
+  holds x[-1] = 0, the value that the spare place gives. A probe in a scratch
+  copy of the window found no other such cycle in the twelve runs.
+- Mutant 3, the root clock gate of the back end held open. In idle it also
+  clocks the delay lines of the equalizer, but an abort has cleared their
+  valid bits and the next pass refills them before they are used. Only the
+  offered pair of the output FIFO reaches a port. It reloads from the head
+  entry in every clocked cycle while the FIFO is empty, so with the gate shut
+  after an abort it keeps the entry of the abort cycle. Held open, it takes
+  the entry once more, and that entry may have changed in the abort cycle.
+  The first pair of the next pass reloads it before ``so_valid`` rises. The
+  interface notes give these bits no meaning while ``so_valid`` is low
+  (Lochinver-MRC interface, Soft output), so the bench does not judge them
+  then. Beyond that the mutant only costs the power of a clock left running.
 
 Line coverage of the RTL over all runs leaves out only the clamps of the
 phase error (10 bits), of the scaled samples ``z`` and of the weighted
