@@ -61,9 +61,9 @@ $(BUILD)/$(1)/$$(BLOCK).odb: $(BUILD)/$(1)/inputs.stamp
 $(1): $(BUILD)/$(1)/$$(BLOCK).odb
 endef
 
-# The final stage takes the routed database, or that of the ECO with
-# ROUTED=eco.
-ROUTED ?= route
+# The final stage takes the database of the ECO, which repairs hold on the
+# extracted wires of the routed database. ROUTED=route skips it.
+ROUTED ?= eco
 
 $(eval $(call stage,cts,$(PLACE_DB)))
 $(eval $(call stage,route,$(BUILD)/cts/$(BLOCK).odb))

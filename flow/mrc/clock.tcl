@@ -24,5 +24,9 @@ set clock_reference clk
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # REPAIR
+# Sign-off's extraction reads the worst hold paths, into the SRAM pins, up to
+# 8 ps worse than global routing's estimate. The tree and routing stages keep
+# this margin, and the ECO after routing repairs to it again on the extracted
+# wires, which sign-off reads within 2 ps.
 set setup_margin 5                   ;# ps
-set hold_margin 10                   ;# ps, for the skew that routing adds
+set hold_margin 16                   ;# ps
