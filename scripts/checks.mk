@@ -20,7 +20,7 @@ CHECKS_ENV = CHECK_DESIGN=$(CHECKS_DESIGN) CHECK_CLOCKS=$(CHECKS_CLOCKS) CHECK_S
 
 .PHONY: checks scan-shift xcheck bank-timing idle-power clock-report
 
-checks: scan-shift xcheck bank-timing idle-power
+checks: scan-shift xcheck bank-timing idle-power latency
 
 # GATE-LEVEL MODELS
 # The netlist for simulation and the models of its cells, from the SS
@@ -80,16 +80,29 @@ $(XCHECK)/pass: $(XCHECK_FILES)
 xcheck: $(XCHECK)/pass
 
 # CROSSBAR TIMING
-# Worst setup and hold slack of the four read stages of each bank, at both
-# corners, in build/checks/bank_timing.txt.
+# Worst setup slack at SS and hold slack at FF of the five register steps of
+# each bank's read, in build/checks/bank_timing.txt. Each corner is timed in
+# a session of its own, and a last run joins and judges the two. At the final
+# stage the parasitics are those of the last sign-off run where it left them,
+# else the flow's extraction. In BANK_TIMING_SPEF, %s stands for the corner,
+# SS or FF.
 BANK_TIMING := $(CHECKS)/bank_timing
+SIGNOFF_PARASITICS := build/signoff/$(BLOCK)/parasitics
+BANK_TIMING_SPEF = $(if $(filter final,$(CHECKS_STAGE)),$(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),$(SIGNOFF_PARASITICS)/%s.spef,$(BUILD)/final/$(BLOCK).spef),$(CHECKS_SPEF))
 
+$(BANK_TIMING)/pass: private FLOW_THREADS = $(CHECKS_THREADS)
 $(BANK_TIMING)/pass: scripts/bank_timing.tcl FORCE
 	mkdir -p $(BANK_TIMING)
-	rm -f $@
-	$(CHECKS_ENV) CHECK_REPORT=$(CHECKS)/bank_timing.txt FLOW_THREADS=$(CHECKS_THREADS) \
-	  $(ROUTER) scripts/bank_timing.tcl > $(BANK_TIMING)/bank_timing.log 2>&1; status=$$?; \
-	  grep "^FAIL\|^bank timing" $(BANK_TIMING)/bank_timing.log; exit $$status
+	rm -f $@ $(CHECKS)/bank_timing.txt $(BANK_TIMING)/slow.txt $(BANK_TIMING)/fast.txt
+	for corner in slow fast; do \
+	  $(CHECKS_ENV) CHECK_SPEF='$(BANK_TIMING_SPEF)' CHECK_CORNER=$$corner CHECK_RESULTS=$(BANK_TIMING) \
+	    $(ROUTER) scripts/bank_timing.tcl > $(BANK_TIMING)/$$corner.log 2>&1 \
+	    || { tail -20 $(BANK_TIMING)/$$corner.log; exit 1; }; \
+	  grep "^bank timing" $(BANK_TIMING)/$$corner.log; \
+	done
+	CHECK_RESULTS=$(BANK_TIMING) CHECK_REPORT=$(CHECKS)/bank_timing.txt \
+	  $(ROUTER) scripts/bank_timing.tcl > $(BANK_TIMING)/table.log 2>&1; status=$$?; \
+	  grep "^FAIL\|^bank timing\|^Error" $(BANK_TIMING)/table.log; exit $$status
 	touch $@
 
 bank-timing: $(BANK_TIMING)/pass
@@ -137,6 +150,7 @@ $(IDLE_POWER)/idle.vcd $(IDLE_POWER)/pass.vcd &: $(WINDOW_FILES) $(IDLE_POWER)/f
 	! grep -q "BENCH FAIL\|Error" $(IDLE_POWER)/idle.log $(IDLE_POWER)/pass.log || status=1; \
 	exit $$status
 
+$(IDLE_POWER)/pass: private FLOW_THREADS = $(CHECKS_THREADS)
 $(IDLE_POWER)/pass: $(IDLE_POWER)/idle.vcd $(IDLE_POWER)/pass.vcd scripts/idle_power.tcl FORCE
 	rm -f $@
 	$(CHECKS_ENV) CHECK_REPORT=$(CHECKS)/idle_power.txt FLOW_THREADS=$(CHECKS_THREADS) \
@@ -148,6 +162,41 @@ $(IDLE_POWER)/pass: $(IDLE_POWER)/idle.vcd $(IDLE_POWER)/pass.vcd scripts/idle_p
 	touch $@
 
 idle-power: $(IDLE_POWER)/pass
+
+# READ LATENCY
+# The rotation test, the only run of the testbench in which every lane reads
+# every bank, with a monitor beside it that times each read of the RTL from the
+# lane's address register to its sample register. The table by bank and lane
+# is in build/checks/latency/table.txt. latency-fault holds the SRAM output of
+# one bank back by a cycle and passes only if the monitor fails on that bank.
+# The crossbar's own assertions fire in that run too, so the simulator's exit
+# status is not used there.
+LATENCY := $(CHECKS)/latency
+LATENCY_RUN := +test=rotation +seed=2
+LATENCY_FAULT_BANK := 7
+LATENCY_FILES = $(BENCH_FILES) tests/latency/mrc_latency_tb.sv
+
+.PHONY: latency latency-fault
+
+$(LATENCY)/pass: $(LATENCY_FILES) FORCE
+	mkdir -p $(LATENCY)
+	rm -f $@
+	$(SIMULATE_TOP) mrc_latency_tb $(LATENCY_FILES) $(LATENCY_RUN) > $(LATENCY)/latency.log 2>&1 \
+	  || { tail -20 $(LATENCY)/latency.log; exit 1; }
+	sed -n '/^READ LATENCY/,/^LATENCY /p' $(LATENCY)/latency.log > $(LATENCY)/table.txt
+	grep "^BENCH\|^LATENCY" $(LATENCY)/latency.log
+	grep -q "^BENCH PASS" $(LATENCY)/latency.log
+	grep -q "^LATENCY PASS" $(LATENCY)/latency.log
+	touch $@
+
+latency: $(LATENCY)/pass
+
+latency-fault:
+	mkdir -p $(LATENCY)
+	$(SIMULATE_TOP) mrc_latency_tb $(LATENCY_FILES) $(LATENCY_RUN) +latency_fault_bank=$(LATENCY_FAULT_BANK) \
+	  > $(LATENCY)/fault.log 2>&1 || true
+	grep "^latency fault\|^LATENCY" $(LATENCY)/fault.log
+	grep -q "^LATENCY FAIL first bad read on bank $(LATENCY_FAULT_BANK) lane" $(LATENCY)/fault.log
 
 # CLOCK TREE
 # Insertion delay by clock and corner and the spread at the port registers,
