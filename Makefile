@@ -152,7 +152,43 @@ $(VIEWS)/$(BLOCK)_%.lib: $(VIEWS)/inputs.stamp
 
 $(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_SS.lib ;
 
-views: $(VIEWS_LIBS) $(VIEWS)/$(BLOCK).lef $(FINAL_GDS)
+# Each model is read back into an empty top and compared with flat timing of
+# the same ports, from the same constraint copies, one corner a session.
+MODEL_CHECK := $(foreach corner,SS FF,$(VIEWS)/model_flat_$(corner).tsv $(VIEWS)/model_compare_$(corner).txt)
+
+$(MODEL_CHECK): private FLOW_THREADS = $(VIEWS_THREADS)
+$(VIEWS)/model_flat_%.tsv: $(VIEWS)/$(BLOCK)_%.lib flow/mrc/model_check.tcl
+	FLOW_IN=$(FINAL)/$(BLOCK).odb FLOW_OUT=$(VIEWS) FLOW_SDC=$(VIEWS_SDC) \
+	  VIEWS_CORNER=$(if $(filter SS,$*),slow,fast) VIEWS_SPEF=$(FINAL_SPEF) MODEL_CHECK_SIDE=flat \
+	  $(ROUTER) flow/mrc/model_check.tcl > $(VIEWS)/model_flat_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/model_flat_$*.log; exit 1; }
+
+$(VIEWS)/model_compare_%.txt: $(VIEWS)/model_flat_%.tsv $(VIEWS)/$(BLOCK).lef
+	FLOW_IN=$(FINAL)/$(BLOCK).odb FLOW_OUT=$(VIEWS) FLOW_SDC=$(VIEWS_SDC) \
+	  VIEWS_CORNER=$(if $(filter SS,$*),slow,fast) VIEWS_SPEF=$(FINAL_SPEF) MODEL_CHECK_SIDE=model \
+	  $(ROUTER) flow/mrc/model_check.tcl > $(VIEWS)/model_compare_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/model_compare_$*.log; exit 1; }
+
+# The drop and the power of the block as the sign-off run in SIGNOFF_OUT
+# found them, with the windows of the idle-power check beside them. Both
+# reports refuse a run of another layout.
+SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+IDLE_POWER_REPORT := $(CHECKS)/idle_power.txt
+
+$(VIEWS)/signoff.stamp: FORCE
+	@$(STAMP) $@ $(SIGNOFF_OUT)/report.json --text "$(SIGNOFF_OUT)"
+
+$(VIEWS)/ir_drop.rpt: $(VIEWS)/signoff.stamp $(FINAL_DEF) scripts/ir_drop_report.py signoff/mrc.limits.toml \
+  signoff/mrc.feed.toml
+	python3 scripts/ir_drop_report.py $(SIGNOFF_OUT) --limits signoff/mrc.limits.toml \
+	  --feed signoff/mrc.feed.toml --layout $(FINAL_DEF) > $@
+
+$(VIEWS)/power.rpt: $(VIEWS)/signoff.stamp $(FINAL_DEF) $(IDLE_POWER_REPORT) scripts/power_report.py \
+  signoff/mrc.limits.toml
+	python3 scripts/power_report.py $(SIGNOFF_OUT) --limits signoff/mrc.limits.toml --idle $(IDLE_POWER_REPORT) \
+	  --layout $(FINAL_DEF) > $@
+
+views: $(VIEWS_LIBS) $(VIEWS)/$(BLOCK).lef $(FINAL_GDS) $(MODEL_CHECK) $(VIEWS)/ir_drop.rpt $(VIEWS)/power.rpt
 	cp -p -u $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(MODE_SDC_FILES) $(VIEWS)
 
 # CHECKS
