@@ -221,12 +221,15 @@ slvt: $(FINAL_NETLIST)
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)
 
 # The whole sign-off, then the project's own checks on the final layout.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+SIGNOFF_ARGS :=
 
 signoff: $(FINAL_GDS)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/mrc.toml -j $(FLOW_THREADS) || echo signoff >> $(SIGNOFF_FAILED)
+	signoff run signoff/mrc.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) slvt || echo slvt >> $(SIGNOFF_FAILED)
+	$(MAKE) utilization || echo utilization >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECKS_STAGE=final CHECKS_SPEF=$(BUILD)/final/$(BLOCK).spef || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
