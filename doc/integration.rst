@@ -4,58 +4,89 @@ Integration notes
 ``mrc`` is a hard macro of one flat level with 18 ``fakeram7_2048x39``
 banks inside. The SoC places one per read channel. These notes give what the
 SoC must provide and what it can rely on. Ports and registers are in the
-interface note (Lochinver-MRC interface).
+interface note (Lochinver-MRC interface), and the measured results in the
+Results note.
 
 Views
 -----
 
-``make`` builds the hand-off views of the block from the repository:
+``make views`` writes the hand-off views into ``build/mrc/views`` from the
+final database, the routed layout that the last sign-off judged.
+``make signoff`` runs it after the sign-off and the project's checks.
 
-============ ============================================================
-View         Content
-============ ============================================================
-GDS          the layout merged with the cell and SRAM layouts
-LEF          the abstract: outline, pins, obstructions up to M7
-Liberty      timing model at SS and FF, each written in a session of its own
-Netlist      the final Verilog netlist with scan
-SPEF         parasitics extracted from the final layout
-SDC          the constraints by mode (``func``, ``shift``)
-============ ============================================================
+=============================== ==============================================================
+View                            How it is made
+=============================== ==============================================================
+``mrc.gds``                     the final DEF streamed by KLayout with the standard cells'
+                                layouts merged in. The banks stay black boxes, because the
+                                kit has no layout for them.
+``mrc.lef``                     the router's abstract of the final database: outline, pins,
+                                and obstructions on M1 to M7
+``mrc_SS.lib``, ``mrc_FF.lib``  timing models written by the router from the final database
+                                and its SPEF, one corner in a session of its own, with copies
+                                of the functional constraints that leave out
+                                ``set_driving_cell``, so that no input arc carries a driver
+``mrc.v``                       the final netlist, with scan, clock trees and hold buffers
+``mrc.spef``                    the flow's extraction of the final layout
+``mrc_*.sdc``                   the constraints of both modes (``func``, ``shift``) and the
+                                files they source
+``ir_drop.rpt``                 the static IR drop of both rails at SS, as the sign-off run
+                                computed it, with the macro power and the feed points used
+``power.rpt``                   power at SS: the sign-off run's workload figure, and the
+                                idle and sustained-pass windows of the idle-power check, with
+                                standard cells by group and the banks apart
+``model_compare_{SS,FF}.txt``   each timing model read back into an empty top with the
+                                abstract, against flat timing of the same ports
+=============================== ==============================================================
 
-Timing figures that rest on the SRAM's typical-only view are estimates.
+Both IR and power reports refuse a sign-off run of another layout. Timing
+figures that pass through an SRAM rest on its typical-only view and are
+estimates.
+
+Timing models
+~~~~~~~~~~~~~
+
+Read back against flat timing of the same ports and constraints, the models
+agree within 1.8 ps at SS and 0.8 ps at FF (Results, Timing models). The
+largest difference is the setup of ``hsel``, ``hready`` and ``htrans[1]``,
+which meet in one gate ahead of the AHB phase registers.
+
+- Time the models with propagated clocks. With ideal clocks the timer moves
+  the block's clock pin earlier by the model's internal clock latency, about
+  210 to 280 ps for ``clk`` at SS.
+- The setup and hold arcs of the models include the block's 5% derates, but
+  the clock-to-output arcs do not, so the top must apply its own cell derate
+  to the block instance.
+- ``rst_n``, ``scan_in`` and ``scan_out`` have ordinary clocked arcs that
+  include the block's clock latency. The block bounds these paths with
+  maximum delays that ignore latency, so a top that repeats
+  ``-ignore_clock_latency`` on them would be optimistic by about that
+  latency.
+- ``scan_en`` and ``htrans[0]`` have no arc. The first is held constant in
+  each mode, and the second is not read.
 
 Outline and pins
 ----------------
 
-The die is 424.281 x 326.370 um. The banks fill the north half, so the SoC
-should route over the block's south half on M8 and M9 only.
+The die is 424.281 x 326.370 um, with the core from (2.160, 2.160) to
+(422.118, 324.000) um. The 18 banks stand in one row along the north edge.
+All pins lie on the die edge:
 
-========================================== ======
-Pins                                       Edge
-========================================== ======
-``cap_*``                                  west
-``so_*``                                   east
-``h*``, ``clk``, ``rst_n``, ``scan_*``     south
-========================================== ======
+========================================== ====== ======= =============================
+Pins                                       Edge   Layer   Position (um)
+========================================== ====== ======= =============================
+``cap_*``                                  west   M4      y = 127 to 153
+``so_*``                                   east   M4      y = 88 to 93
+``h*``, ``clk``, ``hclk``, ``rst_n``       south  M5      x = 188 to 218
+``scan_en``, ``scan_in[*]``,               south  M5      spread along the edge
+``scan_out[*]``
+``VDD``, ``VSS``                           top    M7      straps over the whole core
+========================================== ====== ======= =============================
 
-Signals use M1 to M7. Nothing of the block lies on M8 or M9.
-
-Clocks and resets
------------------
-
-- ``clk`` runs at up to 1.0625 GHz and ``hclk`` at up to 250 MHz. They may be
-  asynchronous. In scan shift one 100 MHz tester clock drives both ports.
-- ``rst_n`` may be asserted and released at any time. It must stay low for at
-  least 16 ``clk`` cycles with ``clk`` running.
-- ``hresetn`` is synchronous to ``hclk`` and must stay low for at least two
-  ``hclk`` cycles.
-- ``scan_en`` must be 0 outside scan shift.
-
-The port budgets assume a driver like ``BUFx4_ASAP7_75t_L`` on every input
-and 5 fF on every output. Capture inputs arrive 380 ps after the clock,
-the soft-output link takes 470 ps both ways, and the AHB ports take 2.0 ns
-both ways, all counted from the mean arrival of the block's clock at its
-registers.
+``htrans[0]`` sits alone at the south-west corner, because the block does
+not read it. The block's signals and grid use M1 to M7, and nothing of the
+block lies on M8 or M9. The SoC may route over the whole block on M8 and M9
+and must keep out of M1 to M7 inside the outline.
 
 Power
 -----
@@ -63,15 +94,81 @@ Power
 The block's supply pins are its M7 straps, vertical, one pair every
 10.8 um. The SoC's M8 straps are assumed horizontal, one strap of each rail
 every 21.6 um, with the two rails half a pitch apart, and with vias at every
-crossing with a block strap of the same rail. The static IR-drop figure of
-the block is computed with its grid fed at exactly those crossings, and the
-feed points are generated from the layout by ``scripts/feed_points.py``. A
-sparser M8 grid raises the block's drop, which adds to the drop of the SoC's
-own grid above M8.
+crossing with a block strap of the same rail. That gives 585 feed points a
+rail. The sign-off command computes the block's static drop with its grid
+fed at exactly those points, which ``scripts/feed_points.py`` generates from
+the layout, and with 3.5 mW for every bank, which covers an idle bank's
+0.3 mW.
+
+The drop of the block's own grid is 0.42% on VDD and 0.45% on VSS at SS, so
+the block takes less than a fifth of the 2.5% budget and leaves the rest to
+the SoC's grid above M8 (``ir_drop.rpt``). A sparser M8 grid raises the
+block's share. The block draws 127.5 mW in the sign-off workload at SS, of
+which the banks take 112.6 mW, with their 3.5 mW allowance.
+
+Clocks and resets
+-----------------
+
+======== =========== ======================================================
+Port     Frequency   Notes
+======== =========== ======================================================
+``clk``  1.0625 GHz  core clock; three root gates stop the banks, the lanes
+                     and the back end while idle
+``hclk`` 250 MHz     AHB fabric clock, asynchronous to ``clk``
+======== =========== ======================================================
+
+- ``rst_n`` may be asserted and released at any time. It must stay low for
+  at least 16 ``clk`` cycles with ``clk`` running.
+- ``hresetn`` is synchronous to ``hclk`` and must stay low for at least two
+  ``hclk`` cycles.
+- The port budgets assume a driver like ``BUFx4_ASAP7_75t_L`` on every
+  input and 5 fF on every output. Capture inputs arrive 380 ps after the
+  clock, the soft-output link takes 470 ps both ways, and the AHB ports take
+  2.0 ns both ways, all counted from the mean arrival of the block's clock at
+  its registers. That mean arrival is about 266 ps at SS and 159 ps at FF on
+  both clocks, since a chain of buffers at the ``hclk`` port delays the
+  fabric tree to the core tree's arrival.
+
+Scan
+----
+
+- Eight chains of 1,211 or 1,212 flops, from ``scan_in[n]`` to
+  ``scan_out[n]``. The flops are ``SDFH`` cells, which have only ``QN``, so
+  chains 0, 1, 3, 5 and 7 invert and chains 2, 4 and 6 do not.
+- One chain passes from the ``clk`` registers to the ``hclk`` registers
+  through the lockup latch ``scan_lockup_7_0`` (``DLLx1``).
+- ``scan_en`` must be 0 in functional mode. In shift mode it is 1, and one
+  tester clock of up to 100 MHz drives ``clk`` and ``hclk`` together, with
+  both ports on the same edge. The block's timing in mode ``shift`` assumes
+  exactly that.
+- Capture uses the functional clocks with ``scan_en`` at 0. The clock gates'
+  test enables are tied to ``scan_en``, so every gated register shifts.
+- The shift through all eight chains was simulated on the final netlist
+  (``make scan-shift``). No ATPG patterns have been generated.
+
+What rests on estimates
+-----------------------
+
+- Every timing path through a bank uses the SRAM's typical-only view with a
+  derate, so those figures are estimates at SS and FF.
+- The bank power of 3.5 mW is an allowance, not a figure of the view.
+- The idle-power figures come from zero-delay activity and have no glitches.
+- The DRC deck ran on the sign-off command's sample of the die's windows,
+  not on the whole die.
+
+Open items
+----------
+
+- Utilization is 14.2% of the area left by the banks, against a 53% target.
+  The outline is set by the row of 18 banks (Lochinver-MRC specification,
+  Sizes).
+- The mutation check catches exactly its bar, with four survivors that no
+  test can see at the ports (Verification).
 
 Soft output
 -----------
 
 ``so_first`` marks the first pair of every pass. The decoder should drop a
 sector that it has not finished when ``so_first`` arrives, because an abort
-or a core reset can end a pass without ``so_last``.
+or a core reset can end a pass without ``so_last``. While ``so_valid`` is
+low the other soft outputs carry no meaning.

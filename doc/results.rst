@@ -115,36 +115,35 @@ of the step. Setup is timed at SS and hold at FF, each corner in a session of
 its own. The check fails on a negative slack and on a step that matches no
 register or no path.
 
-The figures come from ``make bank-timing CHECKS_STAGE=final
-CHECKS_DESIGN=build/signoff-final/layout/final.def
-BANK_TIMING_SPEF=build/signoff-final/parasitics/%s.spef``, report
-``build/checks/bank_timing.txt``. The layout and the parasitics (``SS.spef``
-and ``FF.spef``) are those of the whole sign-off in ``build/signoff-final``
-(run record Whole sign-off with record). Worst slack in ps, setup at SS /
-hold at FF:
+The figures come from the project's checks in the release run (run record
+Release 1.0 sign-off), where ``make signoff`` runs ``make bank-timing`` on the
+final layout with the parasitics that the sign-off run had just extracted
+(``build/signoff/mrc/parasitics/SS.spef`` and ``FF.spef``). The report is
+``build/checks/bank_timing.txt``. Worst slack in ps, setup at SS / hold at
+FF:
 
 ===== =============== =============== =============== =============== ===============
 Bank  \(a) address    \(b) request    \(c) SRAM       \(d) read       \(e) gather
       to request      to SRAM         to read         to gather       to sample
 ===== =============== =============== =============== =============== ===============
-0     232.4 / 94.1    512.7 / 5.9     516.6 / 219.6   184.4 / 87.3    239.2 / 21.3
-1     233.7 / 95.4    536.8 / 12.0    491.8 / 200.9   274.8 / 91.9    239.2 / 21.3
-2     194.5 / 86.4    535.6 / 13.7    435.8 / 205.1   309.8 / 80.5    239.2 / 21.3
-3     203.2 / 104.7   538.2 / 14.0    505.0 / 200.5   282.5 / 82.6    239.2 / 21.3
-4     245.6 / 93.4    589.3 / 8.7     566.1 / 190.4   296.4 / 87.7    239.2 / 21.3
-5     217.5 / 91.0    523.3 / 12.0    528.8 / 188.3   350.8 / 91.8    239.2 / 21.3
-6     259.9 / 82.0    610.3 / 12.9    540.1 / 194.3   285.3 / 87.0    239.2 / 21.3
-7     241.0 / 89.3    602.9 / 14.7    536.6 / 192.5   187.7 / 83.6    239.2 / 21.3
-8     272.9 / 70.7    530.4 / 15.6    558.4 / 181.6   263.8 / 76.4    239.2 / 21.3
-9     273.4 / 69.5    579.2 / 14.0    552.4 / 188.0   244.7 / 73.5    239.2 / 21.3
-10    283.0 / 64.5    598.8 / 15.6    532.5 / 196.6   167.0 / 73.1    239.2 / 21.3
-11    264.8 / 68.0    589.9 / 12.8    532.0 / 197.2   166.9 / 73.0    239.2 / 21.3
-12    275.3 / 64.9    579.2 / 15.1    514.9 / 203.2   165.8 / 70.7    239.2 / 21.3
-13    238.0 / 64.9    589.5 / 15.9    541.4 / 198.9   209.4 / 69.6    239.2 / 21.3
-14    273.1 / 64.7    544.5 / 11.9    523.2 / 213.8   236.5 / 66.1    239.2 / 21.3
-15    274.0 / 71.6    569.2 / 8.8     465.8 / 208.5   262.0 / 73.0    239.2 / 21.3
-16    271.7 / 66.6    506.7 / 11.2    480.7 / 217.7   234.0 / 58.9    239.2 / 21.3
-17    282.4 / 61.3    481.4 / 19.8    442.9 / 235.0   215.6 / 73.4    239.2 / 21.3
+0     239.1 / 99.1    524.1 / 26.2    505.7 / 219.2   179.7 / 87.0    236.7 / 27.0
+1     227.5 / 100.0   518.6 / 22.6    514.6 / 200.4   270.9 / 89.8    236.7 / 27.0
+2     186.2 / 86.3    533.4 / 21.2    491.6 / 208.6   324.2 / 81.8    236.7 / 27.0
+3     201.5 / 104.2   538.5 / 19.8    501.6 / 199.9   285.2 / 83.2    236.7 / 27.0
+4     238.9 / 100.9   549.2 / 22.8    563.4 / 186.6   299.0 / 88.9    236.7 / 27.0
+5     209.0 / 97.7    514.4 / 22.5    521.8 / 183.8   309.1 / 90.7    236.7 / 27.0
+6     255.3 / 84.3    585.6 / 23.4    559.9 / 191.7   280.2 / 85.2    236.7 / 27.0
+7     239.3 / 96.3    593.8 / 22.6    550.2 / 187.8   175.0 / 85.9    236.7 / 27.0
+8     265.5 / 73.9    544.2 / 23.7    573.3 / 182.8   257.1 / 75.9    236.7 / 27.0
+9     269.0 / 69.3    582.1 / 22.0    530.1 / 185.4   236.7 / 73.9    236.7 / 27.0
+10    277.9 / 64.3    584.9 / 22.3    537.4 / 196.3   165.3 / 72.8    236.7 / 27.0
+11    255.4 / 67.4    551.8 / 22.1    535.9 / 196.7   165.4 / 74.2    236.7 / 27.0
+12    272.6 / 65.0    574.0 / 25.7    526.7 / 202.5   165.7 / 70.2    236.7 / 27.0
+13    233.4 / 64.2    569.7 / 22.3    497.9 / 198.2   207.9 / 71.5    236.7 / 27.0
+14    267.0 / 63.7    531.5 / 23.3    515.4 / 217.0   240.7 / 66.8    236.7 / 27.0
+15    268.2 / 71.7    528.6 / 22.7    473.5 / 205.0   267.5 / 75.3    236.7 / 27.0
+16    261.3 / 66.6    495.6 / 29.3    449.6 / 217.9   221.4 / 59.9    236.7 / 27.0
+17    277.6 / 61.7    471.2 / 30.5    456.0 / 232.9   220.7 / 73.9    236.7 / 27.0
 ===== =============== =============== =============== =============== ===============
 
 Steps (b) and (c) time the SRAM through its typical-only view, with the 10%
@@ -152,10 +151,11 @@ derate of the constraints, so their figures are estimates. Every bank feeds
 the same lane gather registers, so (e) is the same in every row.
 
 All 90 steps have positive slack at both corners. The least setup slack,
-165.8 ps, is from ``read_lane`` of bank 12 to the enable of a leaf gate of
-the lane gather register. The least hold slack, 5.9 ps at FF, is from
-``request_addr[4]`` of bank 0 to ``addr_in[4]`` of its SRAM, and it is also
-the block's worst hold path in the whole sign-off (+6.0 ps).
+165.3 ps, is from ``read_lane`` of bank 10 to the enable of a leaf gate of
+the lane gather register. The least hold slack, 19.8 ps at FF, is from
+``request_wdata[0]`` of bank 3 to ``wd_in[0]`` of its SRAM. Before the hold
+ECO (run record Hold margin on extracted wires) the SRAM pins were the
+block's worst hold paths, at +5.9 ps.
 
 Idle-power ratio
 ----------------
@@ -183,12 +183,11 @@ The figures leave out:
 - The quiet ports of a real system. The testbench drives noise on idle
   ports, as described below.
 
-The figures come from ``make idle-power CHECKS_STAGE=final
-CHECKS_DESIGN=build/signoff-final/layout/final.def
-CHECKS_SPEF=build/signoff-final/parasitics/SS.spef``, report
-``build/checks/idle_power.txt``, on the same layout and parasitics as the
-flat timing. The activity dumps (``build/checks/idle_power/idle.vcd`` and
-``pass.vcd``) come from the netlist of that layout.
+The figures come from ``make idle-power`` in the release run, on the final
+layout with the flow's extraction (``build/mrc/final/mrc.spef``), report
+``build/checks/idle_power.txt``. The activity dumps
+(``build/checks/idle_power/idle.vcd`` and ``pass.vcd``) come from the final
+netlist of that layout.
 
 Figures
 ~~~~~~~
@@ -200,15 +199,15 @@ Group              Idle                       Pass
 ------------------ -------------------------- --------------------------
 \                  Dynamic  Leakage  Total    Dynamic  Leakage  Total
 ================== ======== ======== ======== ======== ======== ========
-Sequential         0.161    0.200    0.360    9.277    0.177    9.454
-Combinational      0.097    0.521    0.617    10.113   0.611    10.724
-Clock              0.692    0.140    0.832    7.914    0.121    8.035
-Standard cells     0.949    0.860    1.810    27.304   0.909    28.213
-Macros, apart      0.000    2.320    2.320    51.797   2.320    54.117
+Sequential         0.161    0.190    0.351    9.300    0.169    9.469
+Combinational      0.097    0.519    0.616    10.527   0.601    11.129
+Clock              0.692    0.140    0.832    7.983    0.121    8.104
+Standard cells     0.950    0.850    1.799    27.810   0.891    28.702
+Macros, apart      0.000    2.320    2.320    51.816   2.320    54.136
 ================== ======== ======== ======== ======== ======== ========
 
-The ratio is 1.810 / 28.213 mW = 6.4%, against the specification's 15%.
-Leakage is 48% of the idle standard-cell power, and clock gating cannot
+The ratio is 1.799 / 28.702 mW = 6.3%, against the specification's 15%.
+Leakage is 47% of the idle standard-cell power, and clock gating cannot
 reach it.
 
 The clock network (the clock tree buffers and the clock gates) takes
@@ -219,7 +218,7 @@ in idle. In the pass it is 28% of standard-cell power.
 What keeps switching in idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In idle 1,031 cells switch, for 0.949 mW of dynamic power. The report gives
+In idle 1,062 cells switch, for 0.950 mW of dynamic power. The report gives
 it by module. A cell of the RTL hierarchy counts for its module, and the
 cells that synthesis and the layout added outside it (clock tree, leaf clock
 gates, port and hold buffers, logic) are shared among the modules whose
@@ -229,12 +228,12 @@ power in uW:
 ========================= ========= ======= ======== ======= =======
 Module                    Cells     Own     Shared   Total   Share
 ========================= ========= ======= ======== ======= =======
-``u_control``             126       108.2   137.6    245.8   25.9%
-``u_capture``             48        18.6    224.2    242.8   25.6%
-``u_cdc``                 20        6.8     212.3    219.1   23.1%
-``u_ahb_slave``           304       24.5    165.5    190.1   20.0%
-``u_reset_sync``          2         2.7     24.1     26.8    2.8%
-root gates (3)            3         3.0     21.7     24.7    2.6%
+``u_control``             126       108.2   139.0    247.1   26.0%
+``u_capture``             48        18.6    222.2    240.8   25.4%
+``u_cdc``                 20        6.8     211.8    218.6   23.0%
+``u_ahb_slave``           304       24.6    168.0    192.5   20.3%
+``u_reset_sync``          2         2.7     23.7     26.4    2.8%
+root gates (3)            3         2.9     21.3     24.1    2.5%
 ========================= ========= ======= ======== ======= =======
 
 No register changes its value in idle (sequential switching power is
@@ -244,14 +243,14 @@ No register changes its value in idle (sequential switching power is
   register, the synchronizers and the reset synchronizer, which are on the
   ungated clock by design, and to the clock pins of the three root gates and
   of the leaf gates behind it. The largest single cells are the tree's root
-  buffer (21.7 uW) and its leaf buffers (16 to 19 uW each). The
+  buffer (20.8 uW) and its leaf buffers (16 to 19 uW each). The
   configuration shadow in ``u_cdc`` sits behind leaf gates, so only their
   clock pins and the tree to them switch, which is why ``u_cdc`` has 20
   registers switching but 212 uW shared.
 - The ``hclk`` tree has no root gate, so 304 registers of the AHB slave are
   clocked in every ``hclk`` cycle.
-- 87 input buffers switch, 38 of them on the capture port and 49 on the AHB
-  port, with the hold buffers behind them, because the testbench drives
+- The input buffers of the capture and AHB ports switch, with the hold
+  buffers behind them, because the testbench drives
   noise on the capture marks and data while ``cap_valid`` is low and on the
   address, size and write data of idle AHB cycles (Verification, Testbench).
   The registers behind them do not load it. This is most of the 0.097 mW of
@@ -264,9 +263,45 @@ The cheapest further cut is a root gate for the control's own clock. Its
 enable would be a running pass, an armed or open capture, a pending debug
 access or the synchronized command request, and the command's synchronizer
 would stay on the free clock, so that the control wakes a cycle before it
-acts. The figures put ``u_control`` at 0.246 mW of the idle dynamic power, so
-the idle standard-cell power would fall by at most that, from 1.810 to about
-1.56 mW, and the ratio from 6.4% to about 5.5%. The clock tree above the new
+acts. The figures put ``u_control`` at 0.247 mW of the idle dynamic power, so
+the idle standard-cell power would fall by at most that, from 1.799 to about
+1.55 mW, and the ratio from 6.3% to about 5.4%. The clock tree above the new
 gate keeps running, so the real saving will be somewhat smaller. The change
 costs one clock-gate cell and an enable term, and it changes the RTL, so it
 is left for a later release.
+
+Timing models
+-------------
+
+Each timing model of the hand-off views is read back in a session of its
+own, as the only cell of an empty top with the block's abstract, and its
+port arcs are timed against flat timing of the same ports on the final
+database with the flow's extraction. Both sides take the same copies of the
+functional constraints without ``set_driving_cell`` (``make views``, reports
+``build/mrc/views/model_compare_SS.txt`` and ``model_compare_FF.txt``, from
+the release run). Figures are in ps from the clock edge at the block's port,
+with no input slew and the 5 fF load of the constraints. The largest
+difference of each group, model less flat:
+
+======================= ====== ========= ========= =========
+Group                   Ports  Check     SS        FF
+======================= ====== ========= ========= =========
+Capture inputs          39     setup     +0.01     +0.01
+Capture inputs          39     hold      -0.01     +0.01
+Soft outputs            15     late      +0.43     +0.21
+Soft outputs            15     early     -0.51     -0.26
+AHB inputs              52     setup     +1.79     +0.44
+AHB inputs              52     hold      -0.01     -0.01
+AHB read data           32     late      +0.56     +0.75
+AHB read data           32     early     -0.80     -0.27
+AHB response            2      late      +0.39     +0.39
+Scan outputs            8      late      +0.74     +0.37
+======================= ====== ========= ========= =========
+
+Every difference lies within 1.8 ps, and all but the AHB inputs' setup at
+SS within 0.8 ps. That one is the setup of ``hsel``, ``hready`` and
+``htrans[1]``, which meet in one gate ahead of the AHB phase registers; its
+cause was not traced further. The output differences are of the size of the
+interpolation between the model's load points. ``scan_en``, held in each
+mode, and ``htrans[0]``, which is not read, have no arc on either side. The
+comparison covers only the zero-slew point and the 5 fF load.

@@ -98,3 +98,33 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,543
      - Whole sign-off with record
+   * - Clean rebuild with the outline goal
+     - ``1b8da1e``
+     - sign-off, from a fresh clone
+     - +38.7
+     - 0
+     - +6.0
+     - 18 edges, free tracks left
+     - 0
+     - 9,543
+     - Clean rebuild with the outline goal
+   * - Hold margin on extracted wires
+     - ``c629871``
+     - routed with the ECO, sign-off timing
+     - +38.9
+     - 0
+     - +17.8
+     - 29 edges, free tracks left
+     - 0
+     - 9,834
+     - Hold margin on extracted wires
+   * - Release 1.0 sign-off, recorded
+     - ``24ada5f`` and the release's documents
+     - sign-off
+     - +38.9
+     - 0
+     - +17.8
+     - 29 edges, free tracks left
+     - 0
+     - 9,834
+     - Release 1.0 sign-off

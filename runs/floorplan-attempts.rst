@@ -127,3 +127,8 @@ for decap.
 Attempt 1 was run through floorplan and placement. Attempts 2 and 3 were
 sized from the same LEF figures and were not run, because their outlines
 already miss by more and attempt 2 breaks the read path.
+
+The figures of this record come from the placement of commit ``0a252f0``.
+Later placements hold fewer cells, and the release measures 14.2% (9,120 um2
+of cells in the same 64,344 um2) by ``make utilization`` (run record Release
+1.0 sign-off). The README and the pending row quote that figure.
