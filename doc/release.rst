@@ -1,9 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``mrc`` is the commit that adds this note. It holds the RTL
+Release 1.0 of ``mrc`` is commit ``5872f27``, which adds this note. It holds the RTL
 frozen at commit ``1918169``, the layout with the hold ECO, the hand-off
-views and the results. ``make signoff`` builds all of it from a clean clone.
+views and the results. ``make signoff`` builds all of it from a clean clone, and did so once on
+that commit with the recorded figures reproduced exactly (run record Release
+1.0 sign-off).
 
 What is signed off
 ------------------

@@ -128,3 +128,13 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,834
      - Release 1.0 sign-off
+   * - Release 1.0, clean rebuild
+     - ``5872f27``
+     - sign-off, from a fresh clone
+     - +38.9
+     - 0
+     - +17.8
+     - 29 edges, free tracks left
+     - 0
+     - 9,834
+     - Release 1.0 sign-off

@@ -69,3 +69,37 @@ the crossbar steps of all 18 banks, the idle-power ratio, and the read
 latency of all 72 lane and bank pairs. ``make views`` then wrote the views
 with the IR-drop and power reports of this run and the two timing models,
 which agree with flat timing within 1.8 ps (Results, Timing models).
+
+Clean rebuild of the release commit
+-----------------------------------
+
+``make signoff`` then ran once from a fresh clone of the release commit
+``5872f27``, with an empty build folder and the recorded figures above. It
+rebuilt every stage, the hold ECO included, and its final DEF equals the
+release run's bit for bit. It took 55 minutes and ended with
+``signoff: pass``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 387 s
+   PASS  ir           2 of 2 items passed, 1427 s
+   PASS  mutants      2 of 2 items passed, 1991 s
+   PASS  drc          3 of 3 items passed, 2315 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SLVT share 14.0% (limit 35%)
+   utilization 14.2% (9120 um2 of cells), target 53%
+   SCAN PASS 8 chains, 2488 shift cycles
+   bank timing: 18 banks x 5 steps, setup at SS and hold at FF, 0 faults
+   idle power: standard cells: idle 1.799 mW (leakage 0.850), pass 28.702 mW (leakage 0.891), ratio 6.3% against 15%
+   LATENCY PASS 72 of 72 cells at exactly 6 cycles, 1080 reads timed
+   signoff: pass
+
+Every recorded figure came out equal to the release run's, and the
+IR-drop report of the views is the same file.
+
+The ECO's log counts 0 nets routed again, although it inserted 3,191 hold
+buffers and the router connected them. That count is wrong and not used;
+the router's violation count and sign-off's routing check (0 opens, 0
+shorts, 0 violations) judge the routing.
