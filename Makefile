@@ -121,11 +121,13 @@ $(FINAL_PICTURE): $(FINAL_DEF) flow/lib/picture.tcl
 
 final-picture: $(FINAL_PICTURE)
 
-# The small picture of the README, committed with the figures it shows.
-doc-picture: $(FINAL_DEF) flow/lib/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=640 PICTURE_LEFS="$(LAYOUT_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(FINAL)/doc_picture.log 2>&1 \
+# The README's picture: banks as outlines and the placed cells coloured by
+# unit, without the wiring, so that the floorplan reads at a small size.
+doc-picture: $(FINAL_DEF) $(FINAL_NETLIST) flow/lib/unit_picture.py
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_NETLIST=$(FINAL_NETLIST) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=640 \
+	  PICTURE_LEFS="$(LAYOUT_LEFS)" klayout -zz -r flow/lib/unit_picture.py > $(FINAL)/doc_picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/doc_picture.log; exit 1; }
+	tail -1 $(FINAL)/doc_picture.log
 
 # VIEWS
 # What a top needs of the block: the abstract, a timing model of each corner,

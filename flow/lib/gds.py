@@ -13,11 +13,14 @@ options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
 # DESIGN
+# KLayout ends with status 0 when sys.exit is given a message, so errors are
+# printed and the status given alone.
 layout = pya.Layout()
 layout.read(layout_def, options)
 design = layout.cell(top)
 if design is None:
-    sys.exit(f"gds: no cell {top} in the DEF")
+    print(f"gds: error: no cell {top} in the DEF")
+    sys.exit(1)
 
 # CELL LAYOUTS
 # Cells keep only what their GDS brings; the abstracts from LEF go. Vias
