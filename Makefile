@@ -77,7 +77,7 @@ ECO := $(BUILD)/eco
 ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
 $(ECO)/inputs.stamp: $(BUILD)/route/$(BLOCK).odb FORCE
-	@$(STAMP) $@ $(BUILD)/route/$(BLOCK).odb $(ECO_SPEF) flow/mrc/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILES) \
+	@$(STAMP) $@ $(BUILD)/route/$(BLOCK).odb $(ECO_SPEF) flow/mrc/eco.tcl flow/lib/vt.tcl $(STAGE_SCRIPTS) $(SDC_FILES) \
 	  $(wildcard $(FLOW_HOOKS)/eco.tcl) --text "$(ROUTER_VERSION)" --text "threads $(FLOW_THREADS)"
 
 $(ECO)/$(BLOCK).odb: $(ECO)/inputs.stamp

@@ -163,20 +163,67 @@ proc scan::first_stages {flops} {
   return $first
 }
 
+# The clock gate nearest to a flop's clock pin, past buffers and inverters.
+proc scan::clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [scan::driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      return $gate
+    }
+    set input [scan::through_pin $gate]
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # CHAIN ORDER
 # One serpentine through each clock domain, in columns, so that neighbours in
 # a chain are neighbours on the die. The largest domain comes first, so that
-# a chain changes domain at most once.
+# a chain changes domain at most once. The flops of one clock gate follow
+# each other, as a group placed at their mean. A hop between the branches of
+# two gates meets the skew between them, and fell under the hold margin four
+# times as often as a hop within one.
+proc scan::serpentine_key {x y column} {
+  set band [expr {int($x / $column)}]
+  return [list $band [expr {$band % 2 ? -$y : $y}]]
+}
+
 proc scan::serpentine {flops column} {
-  set keyed {}
+  set groups {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr {int($x / $column)}]
-    set rank [expr {$band % 2 ? -$y : $y}]
-    lappend keyed [list $band $rank [$inst getName] $inst]
+    set gate [scan::clock_gate $inst]
+    dict lappend groups [expr {$gate eq "" ? [$inst getName] : [$gate getName]}] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set x 0
+    set y 0
+    set inner {}
+    foreach inst $members {
+      lassign [$inst getLocation] ix iy
+      incr x $ix
+      incr y $iy
+      lappend inner [list {*}[scan::serpentine_key $ix $iy $column] [$inst getName] $inst]
+    }
+    set inner [lsort -integer -index 1 [lsort -dictionary -index 2 $inner]]
+    set inner [lmap key [lsort -integer -index 0 $inner] { lindex $key 3 }]
+    set count [llength $members]
+    lappend keyed [list {*}[scan::serpentine_key [expr {$x / $count}] [expr {$y / $count}] $column] $name $inner]
   }
   set keyed [lsort -integer -index 1 [lsort -dictionary -index 2 $keyed]]
-  return [lmap key [lsort -integer -index 0 $keyed] { lindex $key 3 }]
+  set order {}
+  foreach key [lsort -integer -index 0 $keyed] {
+    lappend order {*}[lindex $key 3]
+  }
+  return $order
 }
 
 proc scan::order {flops} {

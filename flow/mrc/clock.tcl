@@ -24,9 +24,23 @@ set clock_reference clk
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # REPAIR
-# Sign-off's extraction reads the worst hold paths, into the SRAM pins, up to
-# 8 ps worse than global routing's estimate. The tree and routing stages keep
-# this margin, and the ECO after routing repairs to it again on the extracted
-# wires, which sign-off reads within 2 ps.
+# Hold is bought once, on extracted wires. The tree and routing stages mend
+# only real misses on their estimates, and the ECO brings every end to the
+# margin, without padding the ends that already meet it. Sign-off, with its
+# own extraction and the shift mode's port budgets, reads the worst paths up
+# to 6 ps below the ECO's figure, so the margin leaves 10 ps at sign-off.
 set setup_margin 5                   ;# ps
-set hold_margin 16                   ;# ps
+set hold_margin_estimate 0           ;# ps, tree and routing stages
+set hold_margin 16                   ;# ps, ECO on extracted wires
+
+# The clock wires to the bank pins run up to 48 um from their leaf buffer,
+# and sign-off read them about 5 ps later than the flow's extraction. The ECO
+# repairs hold at the banks with this clock uncertainty, the clocks' own
+# 8 ps and those 5 ps.
+set bank_hold_uncertainty 13         ;# ps
+
+# THRESHOLD RECOVERY
+# Setup slack that the ECO keeps on every path when it gives cells a slower
+# flavor. Sign-off reads the worst path up to 6 ps below it, so the margin
+# leaves 20 ps at sign-off.
+set vt_margin 30                     ;# ps

@@ -40,7 +40,7 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin {*}[flow::tool_args repair_timing]
-repair_timing -hold -hold_margin $hold_margin {*}[flow::tool_args repair_timing]
+repair_timing -hold -hold_margin $hold_margin_estimate {*}[flow::tool_args repair_hold]
 detailed_placement
 check_placement
 flow::save $block

@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/../lib/flow.tcl
 source $here/../lib/stage.tcl
+source $here/../lib/vt.tcl
 source $here/setup.tcl
 source $here/clock.tcl
 set ::clock_tree_built 1
@@ -24,19 +25,35 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 }
 flow::report_timing $::env(FLOW_OUT)/before.txt
 
+# THRESHOLD RECOVERY
+vt::recover $vt_margin
+flow::report_timing $::env(FLOW_OUT)/recovered.txt
+
 # STATE BEFORE
-# Only new and resized cells may move, so every cell is noted with its master
-# and place, and held where it stands. Each net is noted with its pins.
+# Only new and resized cells may move, so every cell is held where it
+# stands. Each cell is noted with its size and place, each net with its
+# pins. Flavors of a cell share their pin shapes.
 proc eco::pins {net} {
   return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
 
+proc eco::shape {inst} {
+  set master [[$inst getMaster] getName]
+  set parts [vt::flavor $master]
+  if {[llength $parts]} {
+    set master [lindex $parts 0]
+  }
+  return [list $master [$inst getLocation] [$inst getOrient]]
+}
+
 remove_fillers
 set cells {}
+set held {}
 foreach inst [[flow::block] getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells [$inst getName] [eco::shape $inst]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 set nets {}
@@ -47,45 +64,52 @@ foreach net [[flow::block] getNets] {
 }
 
 # REPAIR
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $bank_master"] -filter "lib_pin_name == clk"]
+set_clock_uncertainty -hold $bank_hold_uncertainty $bank_clock_pins
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin {*}[flow::tool_args repair_timing]
-repair_timing -hold -hold_margin $hold_margin {*}[flow::tool_args repair_timing]
+repair_timing -hold -hold_margin $hold_margin {*}[flow::tool_args repair_hold]
 detailed_placement
 filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
-
-# CHANGED NETS
-# A net loses its wires and is routed again where its pins changed or one of
-# its cells is new, resized or moved.
-set moved {}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set changed {}
 foreach inst [[flow::block] getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  if {![dict exists $cells $name] || [dict get $cells $name] ne \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    dict set moved $name 1
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [eco::shape $inst]} {
+    dict set changed $name 1
   }
 }
-set rerouted 0
+
+# NETS TO ROUTE AGAIN
+# The repair takes the wires off the nets that it changes. A net that still
+# has wires loses them here where its pins changed or one of its cells is
+# new, resized or moved.
+set unwired 0
+set stripped 0
 foreach net [[flow::block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unwired
     continue
   }
   set pins [eco::pins $net]
   set touched [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne $pins}]
   foreach pin $pins {
-    if {[dict exists $moved [lindex $pin 0]]} {
+    if {[dict exists $changed [lindex $pin 0]]} {
       set touched 1
     }
   }
   if {$touched} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr stripped
   }
 }
-puts "eco: $rerouted nets routed again"
+puts "eco: $unwired nets left without wires by the repair, $stripped more changed nets stripped here"
 global_route -end_incremental
 
 # ROUTE

@@ -20,7 +20,7 @@ flow::report_timing $::env(FLOW_OUT)/global_route_timing.txt
 
 # REPAIR ON GLOBAL ROUTES
 repair_timing -setup -setup_margin $setup_margin {*}[flow::tool_args repair_timing]
-repair_timing -hold -hold_margin $hold_margin {*}[flow::tool_args repair_timing]
+repair_timing -hold -hold_margin $hold_margin_estimate {*}[flow::tool_args repair_hold]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestion_repaired.rpt
