@@ -18,7 +18,7 @@ CHECKS_SDC := constraints/mrc_func.sdc
 CHECKS_ENV = CHECK_DESIGN=$(CHECKS_DESIGN) CHECK_CLOCKS=$(CHECKS_CLOCKS) CHECK_SDC=$(CHECKS_SDC) \
   CHECK_SPEF='$(CHECKS_SPEF)'
 
-.PHONY: checks scan-shift xcheck bank-timing idle-power clock-report
+.PHONY: checks scan-shift xcheck bank-timing idle-power clock-report repair-report
 
 checks: scan-shift xcheck bank-timing idle-power latency
 
@@ -208,3 +208,22 @@ clock-report:
 	  $(ROUTER) scripts/clock_report.tcl > $(CHECKS)/clock_report/clock_report.log 2>&1 \
 	  || { tail -20 $(CHECKS)/clock_report/clock_report.log; exit 1; }
 	head -12 $(CHECKS)/clock_report.txt
+
+# REPAIR REPORT
+# The hold buffers of each stage by the class of their worst hold path, and
+# the cells left in SLVT by unit and slack, in build/checks/repair_report.
+# It judges nothing, but fails where a hold buffer lies on no timed path.
+REPAIR_REPORT := $(CHECKS)/repair_report
+REPAIR_STAGES := tree:cts routing:route eco:final
+
+repair-report:
+	mkdir -p $(REPAIR_REPORT)
+	@earlier=""; for pair in $(REPAIR_STAGES); do stage=$${pair%%:*}; folder=$${pair#*:}; \
+	  spef=$$([ $$folder = final ] && echo $(FINAL_SPEF)); \
+	  echo "repair-report: $$stage from $(BUILD)/$$folder"; \
+	  HOLD_DB=$(BUILD)/$$folder/$(BLOCK).odb HOLD_SDC=$(FLOW_SDC) HOLD_SPEF=$$spef HOLD_STAGE=$$stage \
+	    HOLD_EARLIER="$$earlier" HOLD_OUT=$(REPAIR_REPORT)/$$stage.txt FLOW_OUT=$(REPAIR_REPORT) \
+	    FLOW_THREADS=$(CHECKS_THREADS) $(ROUTER) scripts/hold_report.tcl > $(REPAIR_REPORT)/$$stage.log 2>&1 \
+	    || { tail -20 $(REPAIR_REPORT)/$$stage.log; exit 1; }; \
+	  earlier="$$earlier $$stage=$(REPAIR_REPORT)/$$stage.txt"; done
+	sed -n '/^stage/,$$p' $(REPAIR_REPORT)/eco.log
