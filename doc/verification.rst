@@ -205,6 +205,45 @@ all-ones states. The bench judges nothing before the reset and checks that
 orientation, the power grid, the utilization, leakage at SS and the timing of
 the shift mode are not matters for the bench.
 
+Clock gate bench
+----------------
+
+A second bench, ``mrc_gate_tb``, drives the same top with a short sequence of
+its own and counts the rising edges of the three root gated clocks between
+falling edges of ``clk``. Its rules come from the specification (Clock
+gating and idle power). "Running" means an edge on every ``clk`` edge of a
+window and "stopped" means none. The gated clock nets lose their names in a
+flattened netlist, so a probe is bound into every ``ICGx1_ASAP7_75t_L`` cell
+and finds its root gate by its instance name. The bench fails unless it
+finds exactly one cell for each root gate.
+
+=========================================== ======= ======= ======= ==========================================
+Window                                      Bank    Lanes   Back    Reason
+=========================================== ======= ======= ======= ==========================================
+Last 8 edges of the core reset              running running running every enable is ORed with the reset
+Idle after reset, 400 edges                 stopped stopped stopped no pass, capture or debug request
+Each of slots 0 to 3 armed, 32 edges        running stopped stopped capture armed
+Each record open, 32 words                  running         stopped capture open (lanes follow crossbar busy)
+Idle after capture, 400 edges               stopped stopped stopped idle
+Pass, from START to the ``so_last`` pair    running running running pass
+Idle after the pass, 400 edges              stopped stopped stopped output FIFO empty
+40 edges into a second pass                 running running running pass
+Idle after an abort, 400 edges              stopped stopped stopped the abort ends the pass
+=========================================== ======= ======= ======= ==========================================
+
+An idle window starts a few cycles after the event before it (6 after
+``rst_n`` rises, 12 after the last capture word, 8 after ``so_last`` or the
+end of the abort's data phase). The gates were seen to shut within 3 cycles
+in each case. Two runs (``+seed=1`` and ``+seed=2``) change the capture data
+and the phase of ``hclk``, and take about 0.02 s each in Verilator. The
+sign-off counts the bench for coverage and mutants only. It adds no line or
+branch to the coverage of the top-level bench.
+
+On scratch copies of the RTL, the bench fails with each root enable held
+at 1 (bank, lanes and back end, each in its first idle window), with the
+armed state taken out of the bank enable, and with the reset taken out of
+the back-end enable.
+
 Results
 -------
 
@@ -229,21 +268,18 @@ Run                                       Pairs        Simulated time
 ========================================= ============ =============================
 
 The mutation check of the sign-off draws 30 mutants over all modules and 20
-in the control logic. Its last run took the bench and mutants groups alone,
-on the RTL and bench of this revision, and gave the same result as the whole
-sign-off on the final layout. The runs catch 26 of the 30, exactly the bar,
-and all 20 of the control draw. Each caught mutant fails at least two of the
-twelve runs, and with no mutant every run passes. Two mutants of the first
-draw and one of the control draw were set aside by the check's own rule for
-bank pins and scan mode, and redrawn.
+in the control logic. It counts the runs of both testbenches, the top-level
+bench above and the clock gate bench below. They catch 27 of the 30 against
+the bar of 26, and all 20 of the control draw. The top-level bench alone
+catches 26, which is the figure that a release run counts. With no mutant
+every run passes. Two mutants of the first draw and one of the control draw
+were set aside by the check's own rule for bank pins and scan mode, and
+redrawn.
 
-The four survivors leave every specified output unchanged, so no test can
-catch them. Three are equivalent at the ports, and the check's proof ran out
-of time on them. The fourth changes only bits that have no meaning in the
-cycles where it acts. We also compared every output in every cycle of the
-twelve runs with and without each survivor. Mutants 2, 10 and 31 change
-nothing, and mutant 3 changes ``so_dec`` and ``so_rel`` only while
-``so_valid`` is low, in the two ``errors`` runs.
+The three survivors leave every output unchanged in every cycle, so no test
+can catch them. The check's proof ran out of time on them. We also compared
+every output in every cycle of the twelve runs with and without each
+survivor, and none changed.
 
 - Mutant 10, the upper clamp of the combiner's odd sample with bit 4 of the
   scaled sum held at 1. Setting bit 4 cannot move a value across 511. A value
@@ -266,17 +302,13 @@ nothing, and mutant 3 changes ``so_dec`` and ``so_rel`` only while
   integer phase of 0 and the first word, where the shift is 0 and position 0
   holds x[-1] = 0, the value that the spare place gives. A probe in a scratch
   copy of the window found no other such cycle in the twelve runs.
-- Mutant 3, the root clock gate of the back end held open. In idle it also
-  clocks the delay lines of the equalizer, but an abort has cleared their
-  valid bits and the next pass refills them before they are used. Only the
-  offered pair of the output FIFO reaches a port. It reloads from the head
-  entry in every clocked cycle while the FIFO is empty, so with the gate shut
-  after an abort it keeps the entry of the abort cycle. Held open, it takes
-  the entry once more, and that entry may have changed in the abort cycle.
-  The first pair of the next pass reloads it before ``so_valid`` rises. The
-  interface notes give these bits no meaning while ``so_valid`` is low
-  (Lochinver-MRC interface, Soft output), so the bench does not judge them
-  then. Beyond that the mutant only costs the power of a clock left running.
+
+Mutant 3 holds the enable of the back end's root clock gate at 1, so the
+back end's clock never stops. No output of the top-level bench changes
+beyond ``so_dec`` and ``so_rel`` while ``so_valid`` is low, which the
+interface notes leave without meaning. The specification, however, stops
+that clock in idle, so the mutant is a power defect and not a change without
+meaning. The clock gate bench catches it in its first idle window.
 
 Line coverage of the RTL over all runs leaves out only the clamps of the
 phase error (10 bits), of the scaled samples ``z`` and of the weighted

@@ -18,6 +18,13 @@ sdc = ["constraints/mrc_shift.sdc"]
 name = "fakeram7_2048x39"
 model = ["model/fakeram7_2048x39.sv"]
 
+# A second testbench of the same top counts the edges of the three root
+# clock gates through idle, capture, a pass and an abort.
+[[extra_bench]]
+top = "mrc_gate_tb"
+files = ["tests/gates/mrc_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
