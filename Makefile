@@ -233,6 +233,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) slvt || echo slvt >> $(SIGNOFF_FAILED)
 	$(MAKE) utilization || echo utilization >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECKS_STAGE=final CHECKS_SPEF=$(BUILD)/final/$(BLOCK).spef || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) repair-report || echo repair-report >> $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "signoff: pass"
