@@ -47,13 +47,13 @@ Timing models
 ~~~~~~~~~~~~~
 
 Read back against flat timing of the same ports and constraints, the models
-agree within 1.8 ps at SS and 0.8 ps at FF (Results, Timing models). The
-largest difference is the setup of ``hsel``, ``hready`` and ``htrans[1]``,
-which meet in one gate ahead of the AHB phase registers.
+agree within 2.4 ps at SS and 0.6 ps at FF (Results, Timing models). The
+largest difference is the setup of ``htrans[1]`` at SS and of ``hsel`` at
+FF, which meet ``hready`` in one gate ahead of the AHB phase registers.
 
 - Time the models with propagated clocks. With ideal clocks the timer moves
   the block's clock pin earlier by the model's internal clock latency, about
-  210 to 280 ps for ``clk`` at SS.
+  180 to 270 ps for ``clk`` at SS.
 - The setup and hold arcs of the models include the block's 5% derates, but
   the clock-to-output arcs do not, so the top must apply its own cell derate
   to the block instance.
@@ -98,13 +98,13 @@ crossing with a block strap of the same rail. That gives 585 feed points a
 rail. The sign-off command computes the block's static drop with its grid
 fed at exactly those points, which ``scripts/feed_points.py`` generates from
 the layout, and with 3.5 mW for every bank, which covers an idle bank's
-0.3 mW.
+0.129 mW at SS (Results, Idle-power ratio).
 
-The drop of the block's own grid is 0.42% on VDD and 0.45% on VSS at SS, so
-the block takes less than a fifth of the 2.5% budget and leaves the rest to
-the SoC's grid above M8 (``ir_drop.rpt``). A sparser M8 grid raises the
-block's share. The block draws 127.5 mW in the sign-off workload at SS, of
-which the banks take 112.6 mW, with their 3.5 mW allowance.
+The drop of the block's own grid is 0.43% (2.71 mV) on both VDD and VSS at
+SS, so the block takes less than a fifth of the 2.5% budget and leaves the
+rest to the SoC's grid above M8 (``ir_drop.rpt``). A sparser M8 grid raises
+the block's share. The block draws 126.3 mW in the sign-off workload at SS,
+of which the banks take 112.6 mW, with their 3.5 mW allowance.
 
 Clocks and resets
 -----------------
@@ -125,9 +125,10 @@ Port     Frequency   Notes
   input and 5 fF on every output. Capture inputs arrive 380 ps after the
   clock, the soft-output link takes 470 ps both ways, and the AHB ports take
   2.0 ns both ways, all counted from the mean arrival of the block's clock at
-  its registers. That mean arrival is about 266 ps at SS and 159 ps at FF on
-  both clocks, since a chain of buffers at the ``hclk`` port delays the
-  fabric tree to the core tree's arrival.
+  its registers. That mean arrival is 243 ps on ``clk`` and 250 ps on ``hclk``
+  at SS, and 145 and 147 ps at FF. The two are close because a chain of
+  buffers at the ``hclk`` port delays the fabric tree to the core tree's
+  arrival.
 
 Scan
 ----
@@ -136,7 +137,7 @@ Scan
   ``scan_out[n]``. The flops are ``SDFH`` cells, which have only ``QN``, so
   chains 0, 1, 3, 5 and 7 invert and chains 2, 4 and 6 do not.
 - One chain passes from the ``clk`` registers to the ``hclk`` registers
-  through the lockup latch ``scan_lockup_7_0`` (``DLLx1``).
+  through the lockup latch ``scan_lockup_7_0`` (``DLLx2``).
 - ``scan_en`` must be 0 in functional mode. In shift mode it is 1, and one
   tester clock of up to 100 MHz drives ``clk`` and ``hclk`` together, with
   both ports on the same edge. The block's timing in mode ``shift`` assumes
@@ -162,8 +163,10 @@ Open items
 - Utilization is 14.2% of the area left by the banks, against a 53% target.
   The outline is set by the row of 18 banks (Lochinver-MRC specification,
   Sizes).
-- The mutation check catches exactly its bar, with four survivors that no
-  test can see at the ports (Verification).
+- The mutation check catches 27 of 30 mutants against a bar of 26. The
+  top-level testbench alone, which is what a release counts, catches
+  exactly the bar, and the three survivors change no output in any cycle
+  (Verification).
 
 Soft output
 -----------

@@ -1,14 +1,80 @@
-Release 1.0
-===========
+Release note
+============
 
-Release 1.0 of ``mrc`` is commit ``5872f27``, which adds this note. It holds the RTL
+Release 1.1
+-----------
+
+Release 1.1 is the same RTL as release 1.0, frozen at commit ``1918169``,
+with a new layout. The flow now buys the hold margin once, on the extracted
+wires of the ECO, orders the scan chains by clock gate, and gives cells back
+a slower threshold flavor where their paths have slack (run record Hold
+buffers and leakage for release 1.1). A second testbench counts the edges of
+the three root clock gates. ``make signoff`` builds all of it from a clean
+clone.
+
+The whole sign-off of the 1.1 layout gives SIGNOFF PASS at ``mrc`` with the
+outline goal met, and the project's checks, the SLVT share and the views
+pass in the same run (run record Hold buffers and leakage for release 1.1).
+The utilization miss of 1.0 stays open and listed. The targets of 1.1 are
+the release's own, measured on sign-off's extraction in both modes:
+
+================================== ===================== =========== ===========
+Figure                             Target of 1.1         Release 1.0 Release 1.1
+================================== ===================== =========== ===========
+Hold buffers                       3,480 or fewer        6,961       1,580
+Standard-cell leakage, pass (SS)   0.668 mW or less      0.891 mW    0.436 mW
+Setup at SS                        +20 ps or more        +38.9 ps    +24.5 ps
+Hold at FF                         +10 ps or more        +17.8 ps    +10.3 ps
+Idle-power ratio                   15% or less           6.3%        4.9%
+SLVT share                         35% or less           14.0%       4.2%
+Static IR drop, worst rail         2.5%                  0.45%       0.43%
+Cell area                          none                  9,834 um2   9,360 um2
+Mutants caught                     26 of 30, 14 of 20    26 of 30    27 of 30
+================================== ===================== =========== ===========
+
+Every target of 1.1 is met, so no row of 1.1 is listed in
+``signoff/pending``. Setup and hold are closer to their bounds than in 1.0.
+The worst hold path is an AHB input in mode ``shift`` and the worst setup
+path the enable of the lanes' root clock gate, both timed on sign-off's
+extraction. The other 1.0 figures that the run repeats (clock slew, port
+skew, coverage, pass cycles, read latency, crossbar timing bank by bank,
+DRC, LVS) are in the Results and the run record.
+
+Changes from 1.0:
+
+- The flow buys the hold margin once, in the ECO on extracted wires, and no
+  stage pads ends that meet their margin. Scan chains visit the flops of one
+  clock gate together. The bank inputs get 5 ps more hold uncertainty in the
+  ECO.
+- The ECO gives every logic cell and register the slowest flavor that keeps
+  30 ps of setup slack, without new routing.
+- The ECO's log counts the nets that the repair left without wires, in
+  place of a loop that found none.
+- A second testbench counts the root clock gates' edges through idle,
+  capture, a pass and an abort, and catches mutant 3 (Verification). The
+  sign-off counts it for coverage and mutants, not at a release run.
+- The README picture shows the banks in outline and the cells by unit.
+
+What was not run or checked is as for 1.0 below, with these additions:
+
+- The sign-off's comparison of RTL and netlist compares with ``scan_en`` at
+  0 only, and leaves 1,000 of its 30,422 compare points to 20,000 random
+  cycles (its notes in the 1.1 run), so it is not a full proof there.
+- The kit's delay cells were not tried for hold.
+- The flow's margins assume the offsets to sign-off seen on this layout, up
+  to 6 ps.
+
+Release 1.0
+-----------
+
+Release 1.0 of ``mrc`` is commit ``5872f27``, which added this section. It holds the RTL
 frozen at commit ``1918169``, the layout with the hold ECO, the hand-off
 views and the results. ``make signoff`` builds all of it from a clean clone, and did so once on
 that commit with the recorded figures reproduced exactly (run record Release
 1.0 sign-off).
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The whole sign-off of the release layout gives SIGNOFF PASS at ``mrc``, with
 the outline goal met, and the project's own checks pass in the same run (run
@@ -27,7 +93,7 @@ The command ran without ``--release``, since that bar allows no open item,
 and the utilization miss below stays open.
 
 Figures
--------
+~~~~~~~
 
 =============================== ===================== ===================================
 Target                          Specification         Release
@@ -52,7 +118,7 @@ which the sign-off run measures on the RTL and which the clean rebuild gave
 alike. The results are in the Results note and the run records.
 
 Listed miss
------------
+~~~~~~~~~~~
 
 Utilization is 14.2% of the area left by the banks, their halos and the
 blocked pin channels, 9,120 um2 of placed cells in 64,344 um2. The 53%
@@ -62,7 +128,7 @@ need more (Lochinver-MRC specification, Sizes, and the run record Floorplan
 attempts at the utilization target). The logic is not padded to fill it.
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs have a typical-only timing view, so every path through a bank
   is an estimate at SS and FF. Their power is the limits' allowance of

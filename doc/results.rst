@@ -115,9 +115,10 @@ of the step. Setup is timed at SS and hold at FF, each corner in a session of
 its own. The check fails on a negative slack and on a step that matches no
 register or no path.
 
-The figures come from the project's checks in the release run (run record
-Release 1.0 sign-off), where ``make signoff`` runs ``make bank-timing`` on the
-final layout with the parasitics that the sign-off run had just extracted
+The figures come from the project's checks in the sign-off run of release
+1.1 (run record Hold buffers and leakage for release 1.1), where
+``make signoff`` runs ``make bank-timing`` on the final layout with the
+parasitics that the sign-off run had just extracted
 (``build/signoff/mrc/parasitics/SS.spef`` and ``FF.spef``). The report is
 ``build/checks/bank_timing.txt``. Worst slack in ps, setup at SS / hold at
 FF:
@@ -126,24 +127,24 @@ FF:
 Bank  \(a) address    \(b) request    \(c) SRAM       \(d) read       \(e) gather
       to request      to SRAM         to read         to gather       to sample
 ===== =============== =============== =============== =============== ===============
-0     239.1 / 99.1    524.1 / 26.2    505.7 / 219.2   179.7 / 87.0    236.7 / 27.0
-1     227.5 / 100.0   518.6 / 22.6    514.6 / 200.4   270.9 / 89.8    236.7 / 27.0
-2     186.2 / 86.3    533.4 / 21.2    491.6 / 208.6   324.2 / 81.8    236.7 / 27.0
-3     201.5 / 104.2   538.5 / 19.8    501.6 / 199.9   285.2 / 83.2    236.7 / 27.0
-4     238.9 / 100.9   549.2 / 22.8    563.4 / 186.6   299.0 / 88.9    236.7 / 27.0
-5     209.0 / 97.7    514.4 / 22.5    521.8 / 183.8   309.1 / 90.7    236.7 / 27.0
-6     255.3 / 84.3    585.6 / 23.4    559.9 / 191.7   280.2 / 85.2    236.7 / 27.0
-7     239.3 / 96.3    593.8 / 22.6    550.2 / 187.8   175.0 / 85.9    236.7 / 27.0
-8     265.5 / 73.9    544.2 / 23.7    573.3 / 182.8   257.1 / 75.9    236.7 / 27.0
-9     269.0 / 69.3    582.1 / 22.0    530.1 / 185.4   236.7 / 73.9    236.7 / 27.0
-10    277.9 / 64.3    584.9 / 22.3    537.4 / 196.3   165.3 / 72.8    236.7 / 27.0
-11    255.4 / 67.4    551.8 / 22.1    535.9 / 196.7   165.4 / 74.2    236.7 / 27.0
-12    272.6 / 65.0    574.0 / 25.7    526.7 / 202.5   165.7 / 70.2    236.7 / 27.0
-13    233.4 / 64.2    569.7 / 22.3    497.9 / 198.2   207.9 / 71.5    236.7 / 27.0
-14    267.0 / 63.7    531.5 / 23.3    515.4 / 217.0   240.7 / 66.8    236.7 / 27.0
-15    268.2 / 71.7    528.6 / 22.7    473.5 / 205.0   267.5 / 75.3    236.7 / 27.0
-16    261.3 / 66.6    495.6 / 29.3    449.6 / 217.9   221.4 / 59.9    236.7 / 27.0
-17    277.6 / 61.7    471.2 / 30.5    456.0 / 232.9   220.7 / 73.9    236.7 / 27.0
+0     212.2 / 83.5    526.0 / 18.8    497.3 / 219.9   253.3 / 92.2    217.0 / 23.1
+1     204.5 / 85.3    529.5 / 16.3    534.8 / 198.9   263.5 / 108.7   217.0 / 23.1
+2     189.6 / 72.2    537.5 / 15.2    487.4 / 204.7   319.3 / 85.9    217.0 / 23.1
+3     192.2 / 92.6    558.6 / 16.4    519.4 / 200.8   285.5 / 93.9    217.0 / 23.1
+4     121.4 / 83.2    582.4 / 14.3    574.0 / 191.7   260.7 / 94.5    217.0 / 23.1
+5     195.6 / 80.7    543.9 / 18.8    543.1 / 190.3   312.1 / 100.2   217.0 / 23.1
+6     246.0 / 76.3    600.2 / 20.4    566.4 / 196.8   230.2 / 92.4    217.0 / 23.1
+7     220.9 / 77.6    587.2 / 20.3    540.9 / 186.7   241.7 / 90.0    217.0 / 23.1
+8     233.6 / 62.1    552.1 / 20.1    577.9 / 181.3   225.9 / 82.6    217.0 / 23.1
+9     241.8 / 62.4    584.8 / 19.8    519.8 / 186.5   198.2 / 80.1    217.0 / 23.1
+10    249.5 / 59.3    601.6 / 19.1    514.4 / 200.3   123.4 / 76.0    217.0 / 23.1
+11    225.8 / 62.6    590.7 / 19.2    527.5 / 200.0   123.1 / 79.0    217.0 / 23.1
+12    243.2 / 57.5    594.1 / 18.9    492.1 / 209.8   106.4 / 75.9    217.0 / 23.1
+13    215.2 / 60.6    586.2 / 21.5    540.6 / 212.3   215.8 / 77.2    217.0 / 23.1
+14    235.3 / 60.2    517.6 / 27.5    542.4 / 198.4   235.3 / 68.1    217.0 / 23.1
+15    233.4 / 65.4    551.1 / 16.1    430.7 / 218.7   255.0 / 82.0    217.0 / 23.1
+16    276.1 / 61.0    496.8 / 18.6    468.3 / 217.9   215.4 / 65.7    217.0 / 23.1
+17    283.2 / 56.6    484.6 / 19.2    431.9 / 240.8   220.7 / 79.4    217.0 / 23.1
 ===== =============== =============== =============== =============== ===============
 
 Steps (b) and (c) time the SRAM through its typical-only view, with the 10%
@@ -151,10 +152,10 @@ derate of the constraints, so their figures are estimates. Every bank feeds
 the same lane gather registers, so (e) is the same in every row.
 
 All 90 steps have positive slack at both corners. The least setup slack,
-165.3 ps, is from ``read_lane`` of bank 10 to the enable of a leaf gate of
-the lane gather register. The least hold slack, 19.8 ps at FF, is from
-``request_wdata[0]`` of bank 3 to ``wd_in[0]`` of its SRAM. Before the hold
-ECO (run record Hold margin on extracted wires) the SRAM pins were the
+106.4 ps, is from ``read_lane`` of bank 12 to the enable of a leaf gate of
+the lane gather register. The least hold slack, 14.3 ps at FF, is from
+``request_addr[10]`` of bank 4 to ``addr_in[10]`` of its SRAM. Before the
+hold ECO (run record Hold margin on extracted wires) the SRAM pins were the
 block's worst hold paths, at +5.9 ps.
 
 Idle-power ratio
@@ -183,9 +184,9 @@ The figures leave out:
 - The quiet ports of a real system. The testbench drives noise on idle
   ports, as described below.
 
-The figures come from ``make idle-power`` in the release run, on the final
-layout with the flow's extraction (``build/mrc/final/mrc.spef``), report
-``build/checks/idle_power.txt``. The activity dumps
+The figures come from ``make idle-power`` in the same run of release 1.1, on
+the final layout with the flow's extraction (``build/mrc/final/mrc.spef``),
+report ``build/checks/idle_power.txt``. The activity dumps
 (``build/checks/idle_power/idle.vcd`` and ``pass.vcd``) come from the final
 netlist of that layout.
 
@@ -199,26 +200,26 @@ Group              Idle                       Pass
 ------------------ -------------------------- --------------------------
 \                  Dynamic  Leakage  Total    Dynamic  Leakage  Total
 ================== ======== ======== ======== ======== ======== ========
-Sequential         0.161    0.190    0.351    9.300    0.169    9.469
-Combinational      0.097    0.519    0.616    10.527   0.601    11.129
-Clock              0.692    0.140    0.832    7.983    0.121    8.104
-Standard cells     0.950    0.850    1.799    27.810   0.891    28.702
-Macros, apart      0.000    2.320    2.320    51.816   2.320    54.136
+Sequential         0.158    0.141    0.298    9.020    0.127    9.148
+Combinational      0.093    0.166    0.259    9.111    0.186    9.297
+Clock              0.597    0.144    0.741    8.115    0.123    8.239
+Standard cells     0.848    0.451    1.298    26.247   0.436    26.683
+Macros, apart      0.000    2.320    2.320    51.807   2.320    54.128
 ================== ======== ======== ======== ======== ======== ========
 
-The ratio is 1.799 / 28.702 mW = 6.3%, against the specification's 15%.
-Leakage is 47% of the idle standard-cell power, and clock gating cannot
+The ratio is 1.298 / 26.683 mW = 4.9%, against the specification's 15%.
+Leakage is 35% of the idle standard-cell power, and clock gating cannot
 reach it.
 
 The clock network (the clock tree buffers and the clock gates) takes
-0.832 mW in idle, which is 46% of the idle standard-cell power and 20% of
-the idle total with the macros. Its dynamic part is 73% of all dynamic power
-in idle. In the pass it is 28% of standard-cell power.
+0.741 mW in idle, which is 57% of the idle standard-cell power and 20% of
+the idle total with the macros. Its dynamic part is 70% of all dynamic power
+in idle. In the pass it is 31% of standard-cell power.
 
 What keeps switching in idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In idle 1,062 cells switch, for 0.950 mW of dynamic power. The report gives
+In idle 997 cells switch, for 0.848 mW of dynamic power. The report gives
 it by module. A cell of the RTL hierarchy counts for its module, and the
 cells that synthesis and the layout added outside it (clock tree, leaf clock
 gates, port and hold buffers, logic) are shared among the modules whose
@@ -228,12 +229,12 @@ power in uW:
 ========================= ========= ======= ======== ======= =======
 Module                    Cells     Own     Shared   Total   Share
 ========================= ========= ======= ======== ======= =======
-``u_control``             126       108.2   139.0    247.1   26.0%
-``u_capture``             48        18.6    222.2    240.8   25.4%
-``u_cdc``                 20        6.8     211.8    218.6   23.0%
-``u_ahb_slave``           304       24.6    168.0    192.5   20.3%
-``u_reset_sync``          2         2.7     23.7     26.4    2.8%
-root gates (3)            3         2.9     21.3     24.1    2.5%
+``u_capture``             48        18.1    226.8    244.9   28.9%
+``u_cdc``                 20        6.4     220.9    227.4   26.8%
+``u_control``             126       106.7   102.4    209.2   24.7%
+``u_ahb_slave``           304       24.4    119.5    144.0   17.0%
+root gates (3)            3         2.8     13.2     16.0    1.9%
+``u_reset_sync``          2         2.2     4.1      6.3     0.7%
 ========================= ========= ======= ======== ======= =======
 
 No register changes its value in idle (sequential switching power is
@@ -242,18 +243,19 @@ No register changes its value in idle (sequential switching power is
 - The ``clk`` tree runs from its root to the control, the capture input
   register, the synchronizers and the reset synchronizer, which are on the
   ungated clock by design, and to the clock pins of the three root gates and
-  of the leaf gates behind it. The largest single cells are the tree's root
-  buffer (20.8 uW) and its leaf buffers (16 to 19 uW each). The
-  configuration shadow in ``u_cdc`` sits behind leaf gates, so only their
-  clock pins and the tree to them switch, which is why ``u_cdc`` has 20
-  registers switching but 212 uW shared.
+  of the leaf gates behind it. The largest single cells are buffers of
+  this tree, a first-level buffer (18.6 uW), the root buffer (17.7 uW) and
+  leaf buffers of 16.7 to 18.5 uW each. The configuration shadow in
+  ``u_cdc`` sits behind leaf gates, so only their clock pins and the tree to
+  them switch, which is why ``u_cdc`` has 20 registers switching but 221 uW
+  shared.
 - The ``hclk`` tree has no root gate, so 304 registers of the AHB slave are
   clocked in every ``hclk`` cycle.
 - The input buffers of the capture and AHB ports switch, with the hold
   buffers behind them, because the testbench drives
   noise on the capture marks and data while ``cap_valid`` is low and on the
   address, size and write data of idle AHB cycles (Verification, Testbench).
-  The registers behind them do not load it. This is most of the 0.097 mW of
+  The registers behind them do not load it. This is most of the 0.093 mW of
   combinational dynamic power, and a quiet bus in the SoC will not spend it.
 
 A later release
@@ -263,9 +265,9 @@ The cheapest further cut is a root gate for the control's own clock. Its
 enable would be a running pass, an armed or open capture, a pending debug
 access or the synchronized command request, and the command's synchronizer
 would stay on the free clock, so that the control wakes a cycle before it
-acts. The figures put ``u_control`` at 0.247 mW of the idle dynamic power, so
-the idle standard-cell power would fall by at most that, from 1.799 to about
-1.55 mW, and the ratio from 6.3% to about 5.4%. The clock tree above the new
+acts. The figures put ``u_control`` at 0.209 mW of the idle dynamic power, so
+the idle standard-cell power would fall by at most that, from 1.298 to about
+1.09 mW, and the ratio from 4.9% to about 4.1%. The clock tree above the new
 gate keeps running, so the real saving will be somewhat smaller. The change
 costs one clock-gate cell and an enable term, and it changes the RTL, so it
 is left for a later release.
@@ -279,29 +281,30 @@ port arcs are timed against flat timing of the same ports on the final
 database with the flow's extraction. Both sides take the same copies of the
 functional constraints without ``set_driving_cell`` (``make views``, reports
 ``build/mrc/views/model_compare_SS.txt`` and ``model_compare_FF.txt``, from
-the release run). Figures are in ps from the clock edge at the block's port,
-with no input slew and the 5 fF load of the constraints. The largest
+the run of release 1.1). Figures are in ps from the clock edge at the block's
+port, with no input slew and the 5 fF load of the constraints. The largest
 difference of each group, model less flat:
 
 ======================= ====== ========= ========= =========
 Group                   Ports  Check     SS        FF
 ======================= ====== ========= ========= =========
 Capture inputs          39     setup     +0.01     +0.01
-Capture inputs          39     hold      -0.01     +0.01
-Soft outputs            15     late      +0.43     +0.21
-Soft outputs            15     early     -0.51     -0.26
-AHB inputs              52     setup     +1.79     +0.44
-AHB inputs              52     hold      -0.01     -0.01
-AHB read data           32     late      +0.56     +0.75
-AHB read data           32     early     -0.80     -0.27
-AHB response            2      late      +0.39     +0.39
-Scan outputs            8      late      +0.74     +0.37
+Capture inputs          39     hold      -0.01     -0.01
+Soft outputs            15     late      -0.43     +0.20
+Soft outputs            15     early     -0.51     -0.23
+AHB inputs              52     setup     +2.35     +0.51
+AHB inputs              52     hold      +0.01     -0.01
+AHB read data           32     late      +0.59     +0.48
+AHB read data           32     early     -0.88     -0.21
+AHB response            2      late      +0.08     +0.37
+Scan outputs            8      late      +0.78     +0.44
 ======================= ====== ========= ========= =========
 
-Every difference lies within 1.8 ps, and all but the AHB inputs' setup at
-SS within 0.8 ps. That one is the setup of ``hsel``, ``hready`` and
-``htrans[1]``, which meet in one gate ahead of the AHB phase registers; its
-cause was not traced further. The output differences are of the size of the
-interpolation between the model's load points. ``scan_en``, held in each
-mode, and ``htrans[0]``, which is not read, have no arc on either side. The
-comparison covers only the zero-slew point and the 5 fF load.
+Every difference lies within 2.4 ps, and all but the AHB inputs' setup at
+SS within 0.9 ps. The report names ``htrans[1]`` for that one, and ``hsel``
+for the largest at FF. Both meet ``hready`` in one gate ahead of the AHB
+phase registers. The cause was not traced further. The output differences
+are of the size of the interpolation between the model's load points.
+``scan_en``, held in each mode, and ``htrans[0]``, which is not read, have
+no arc on either side. The comparison covers only the zero-slew point and
+the 5 fF load.

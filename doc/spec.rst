@@ -466,10 +466,11 @@ Scan
 ----
 
 Full scan in eight chains of nearly equal length. A chain that changes clock
-domain does so through a lockup latch (``DLLx1``). Flops are swapped to
-``SDFH`` cells after the floorplan and stitched by location after the first
-global placement. ``SDFH`` has only ``QN``, so the chains invert. No chain ends
-on a synchronizer's first stage.
+domain does so through a lockup latch (a ``DLL`` cell, which timing repair
+may size). Flops are swapped to ``SDFH`` cells after the floorplan and
+stitched by location after the first global placement, with the flops of
+each clock gate next to each other in a chain. ``SDFH`` has only ``QN``, so
+the chains invert. No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -488,13 +489,15 @@ The channels are blocked for standard cells, since rows narrower than 14 um
 get no taps. The bank request and read registers, the per-bank clock gates
 and the hold buffers of the macro inputs are placed at the channel mouths.
 
-The logic band under the banks follows the data flow from west to east. The
-capture registers and the capture writer come first, then the lanes and the
-gather under the centre of the bank row, then the combiner, the equalizer, the
-detector and the output FIFO. The AHB slave and the crossing sit at the south
-centre beside the clock entry. The capture pins are on the west edge, the soft
-output on the east edge, and the AHB, clocks, resets and scan on the south
-edge.
+The logic band under the banks is placed without fences. The placer gathers
+it under the centre of the bank row, where the crossbar reaches every bank.
+The crossbar's request and read registers line the bank row, the four lanes
+lie under its centre with the combiner, the equalizer and the AHB slave,
+crossing and control between them, the detector fills the south centre, and
+the output FIFO stands east of it. The capture registers are spread along
+the bank row and through the lanes. The capture pins are on the west edge,
+the soft output on the east edge, and the AHB, clocks, resets and scan on the
+south edge.
 
 Sizes
 ~~~~~

@@ -138,3 +138,53 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,834
      - Release 1.0 sign-off
+   * - Release 1.0's layout rebuilt, hold buffers classed
+     - ``1cf98b0``
+     - routed with the ECO, in a scratch build
+     - +38.9 (release run)
+     - 0
+     - +17.8 (release run)
+     - 29 edges, free tracks left
+     - 0
+     - 9,834
+     - Hold buffers and leakage for release 1.1
+   * - 1.1 run A: hold to the margin in the ECO only, flavors given back
+     - working tree on ``1cf98b0``
+     - routed with the ECO, sign-off timing
+     - +21.5
+     - 0
+     - +9.7
+     - not kept
+     - 0
+     - 
+     - Hold buffers and leakage for release 1.1
+   * - 1.1 run B: margins 16 ps and 30 ps
+     - working tree on ``1cf98b0``
+     - routed with the ECO, sign-off timing
+     - +31.7
+     - 0
+     - +11.4
+     - not kept
+     - 0
+     - 
+     - Hold buffers and leakage for release 1.1
+   * - 1.1 chain order by clock gate, tree stage
+     - working tree on ``1cf98b0``
+     - clock tree, estimates
+     - +25.6 (flow)
+     - 0
+     - +0.8 (flow)
+     - 
+     - 
+     - 
+     - Hold buffers and leakage for release 1.1
+   * - Release 1.1 sign-off, recorded (run C)
+     - ``35bca00``
+     - sign-off
+     - +24.5
+     - 0
+     - +10.3
+     - 15 edges, free tracks left
+     - 0
+     - 9,360
+     - Hold buffers and leakage for release 1.1
