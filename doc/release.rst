@@ -4,17 +4,22 @@ Release note
 Release 1.1
 -----------
 
-Release 1.1 is the same RTL as release 1.0, frozen at commit ``1918169``,
+Release 1.1 of ``mrc`` is commit ``e6f8a26``. It is the same RTL as release
+1.0, frozen at commit ``1918169``,
 with a new layout. The flow now buys the hold margin once, on the extracted
 wires of the ECO, orders the scan chains by clock gate, and gives cells back
 a slower threshold flavor where their paths have slack (run record Hold
 buffers and leakage for release 1.1). A second testbench counts the edges of
 the three root clock gates. ``make signoff`` builds all of it from a clean
-clone.
+clone. Release 1.0 stays commit ``5872f27`` and builds from it: its flow,
+rebuilt from commit ``1cf98b0`` in a scratch build for this release,
+repeated its hold buffers stage by stage.
 
 The whole sign-off of the 1.1 layout gives SIGNOFF PASS at ``mrc`` with the
 outline goal met, and the project's checks, the SLVT share and the views
 pass in the same run (run record Hold buffers and leakage for release 1.1).
+``make signoff`` on a fresh clone of ``e6f8a26`` did so as well, with every
+recorded figure repeated.
 The utilization miss of 1.0 stays open and listed. The targets of 1.1 are
 the release's own, measured on sign-off's extraction in both modes:
 

@@ -188,3 +188,23 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,360
      - Hold buffers and leakage for release 1.1
+   * - Placement in CI, clean checkout, release 1.1
+     - ``e6f8a26``
+     - placement
+     - -30.2
+     - -147.1
+     - -6.0 (before repair)
+     - 
+     - 
+     - 9,121
+     - the CI log of that commit
+   * - Release 1.1, clean rebuild
+     - ``e6f8a26``
+     - sign-off, from a fresh clone
+     - +24.5
+     - 0
+     - +10.3
+     - 15 edges, free tracks left
+     - 0
+     - 9,360
+     - Hold buffers and leakage for release 1.1

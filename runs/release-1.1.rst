@@ -157,6 +157,10 @@ layout           with 13 ps of clock uncertainty              1,064
 - Before run C we tried the chain order alone, through the tree stage,
   against run B's tree stage on the same estimates: scan inputs under 16 ps
   fell from 1,594 to 423.
+- The new chain order changes the scan wiring at placement, and the placed
+  slack that CI reports at the first floorplan fell from +7.9 to -30.2 ps,
+  inside its -47 ps target. The tree stage's repair closes it, to +25.6 ps
+  on its estimates against +22.2 ps with the old order.
 - Run C's worst hold path is an AHB input in mode ``shift``, ``hwdata[21]``
   to ``u_ahb_slave.h2[5]``, +10.3 ps, and its worst setup path the enable
   of the lanes' root gate from ``u_crossbar.bank[17].request_ce``, +24.5 ps.
@@ -181,10 +185,38 @@ took 59 minutes and ended with ``signoff: pass``:
    LATENCY PASS 72 of 72 cells at exactly 6 cycles, 1080 reads timed
    signoff: pass
 
+Clean rebuild of the release commit
+-----------------------------------
+
+``make signoff`` then ran once from a fresh clone of the release commit
+``e6f8a26``, with an empty build folder. It rebuilt every stage, and its
+final DEF equals that of the recorded run bit for bit. It took 60 minutes
+and ended with ``signoff: pass``. All 100 figures of the sign-off report
+equal the recorded run's, except the RTL simulation time, and the
+project's reports (idle power, bank timing, repair report, timing models)
+are the same:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 387 s
+   PASS  mutants      2 of 2 items passed, 2030 s
+   PASS  drc          3 of 3 items passed, 2364 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SLVT share 4.2% (limit 35%)
+   utilization 14.2% (9121 um2 of cells), target 53%
+   SCAN PASS 8 chains, 2488 shift cycles
+   bank timing: 18 banks x 5 steps, setup at SS and hold at FF, 0 faults
+   idle power: standard cells: idle 1.298 mW (leakage 0.451), pass 26.683 mW (leakage 0.436), ratio 4.9% against 15%
+   LATENCY PASS 72 of 72 cells at exactly 6 cycles, 1080 reads timed
+   signoff: pass
+
 Before and after
 ----------------
 
-Release 1.0 from its release run, release 1.1 from the run of ``35bca00``:
+Release 1.0 from its release run, release 1.1 from the run of ``35bca00``,
+which the clean rebuild of ``e6f8a26`` repeated:
 
 ======================================== ================== ==================
 Figure                                   Release 1.0        Release 1.1

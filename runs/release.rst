@@ -100,6 +100,11 @@ Every recorded figure came out equal to the release run's, and the
 IR-drop report of the views is the same file.
 
 The ECO's log counts 0 nets routed again, although it inserted 3,191 hold
-buffers and the router connected them. That count is wrong and not used;
-the router's violation count and sign-off's routing check (0 opens, 0
-shorts, 0 violations) judge the routing.
+buffers and the router connected them. The count was right for what it
+counted: the hold repair had already taken the wires off the 3,178 nets
+that it changed, so the ECO's own loop, which removed the wires of changed
+nets, found none, and the router routed those nets again all the same. The
+loop did no work. Release 1.1 replaces it with a count of the nets left
+without wires (run record Hold buffers and leakage for release 1.1). The
+router's violation count and sign-off's routing check (0 opens, 0 shorts,
+0 violations) judge the routing.
