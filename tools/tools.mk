@@ -60,7 +60,33 @@ cp -r $(SYNTH)/hints $(EQUIV)/in/hints
 cd "$$(realpath $(EQUIV))" && eqcheck --config job.yaml > run.log 2>&1 \
   || { tail -5 run.log; echo "equiv: not proved, see $(EQUIV)/run.log"; exit 1; }
 tail -1 $(EQUIV)/run.log
+python3 -c "$$EQUIVALENCE_SUMMARY" $(EQUIV)/report.json > $(EQUIV)/summary.txt \
+  || { cat $(EQUIV)/summary.txt; echo "equiv: not proved, see $(EQUIV)/report.json"; exit 1; }
+cat $(EQUIV)/summary.txt
 touch $(EQUIV)/pass
 endef
+
+# The verdict alone is not taken: every compare point must be compared and
+# proved, with no difference and no budget spent.
+define EQUIVALENCE_SUMMARY
+import json, sys
+report = json.load(open(sys.argv[1]))
+comparison = report["comparison"]
+counted = report["counted"]
+resources = report["resources"]
+print(f"verdict {report['verdict']} (exit {report['exit_code']}, end {report['end']})")
+print(f"compare points {comparison['compare_points_compared']} of {comparison['compare_points_comparable']},"
+      f" among them {counted['outputs_compared']} outputs and {counted['box_pins_compared']} bank pins,"
+      f" differences {comparison['differences_found']}")
+print(f"state elements {counted['stores'][0]} in the RTL, {counted['stores'][1]} in the netlist")
+print(f"run time {resources['wall_s']:.0f} s wall, {resources['cpu_s']:.0f} s CPU, {resources['peak_rss_mb']} MB")
+for assumption in report["assumes"]:
+    print(f"assumes {assumption}")
+proved = (report["verdict"] == "EQUIVALENT" and report["exit_code"] == 0 and report["end"] == "pass"
+          and comparison["compare_points_compared"] == comparison["compare_points_comparable"] > 0
+          and comparison["differences_found"] == 0 and not report["budget"])
+sys.exit(0 if proved else 1)
+endef
+export EQUIVALENCE_SUMMARY
 
 eqcheck: equiv
