@@ -17,7 +17,7 @@ ASAP7_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
   $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cts route eco final gds final-picture doc-picture ci ci-flow equiv early slvt signoff views clean FORCE
+.PHONY: all synth cts route eco final gds final-picture doc-picture ci ci-flow equiv equiv-final early slvt signoff views clean FORCE
 
 all: final
 
@@ -216,6 +216,23 @@ $(EQUIV)/pass: $(EQUIV)/inputs.stamp
 
 equiv: $(EQUIV)/pass
 
+# The final netlist, with its trees, hold buffers, ECO and spares, against
+# the RTL. Shift mode is left to the scan shift simulation.
+EQUIV_FINAL := $(BUILD)/equiv_final
+
+$(EQUIV_FINAL)/inputs.stamp $(EQUIV_FINAL)/pass: EQUIV = $(EQUIV_FINAL)
+$(EQUIV_FINAL)/inputs.stamp $(EQUIV_FINAL)/pass: EQUIV_NETLIST = $(FINAL_NETLIST)
+
+$(EQUIV_FINAL)/inputs.stamp: $(FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ design.json $(RTL) $(FINAL_NETLIST) $(SYNTH)/hints/hints.lec \
+	  tools/tools.mk scripts/drop_outputs.py --text "LANES $(LANES)" \
+	  --text "$(EQUIVALENCE_VERSION)" --text "threads $(FLOW_THREADS)"
+
+$(EQUIV_FINAL)/pass: $(EQUIV_FINAL)/inputs.stamp
+	$(EQUIVALENCE_CHECK)
+
+equiv-final: $(EQUIV_FINAL)/pass
+
 early: $(PLACE_DEF)
 	signoff run signoff/mrc.toml -j $(FLOW_THREADS) --early $(PLACE_DEF)
 
@@ -232,6 +249,7 @@ signoff: $(FINAL_GDS)
 	signoff run signoff/mrc.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) slvt || echo slvt >> $(SIGNOFF_FAILED)
 	$(MAKE) utilization || echo utilization >> $(SIGNOFF_FAILED)
+	$(MAKE) equiv-final || echo equiv-final >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECKS_STAGE=final CHECKS_SPEF=$(BUILD)/final/$(BLOCK).spef || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) repair-report || echo repair-report >> $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
