@@ -47,7 +47,7 @@ include scripts/checks.mk
 # CLOCK TREE, ROUTING AND FINAL DATABASE
 # Each stage reads the database of the one before and saves its own. The
 # final stage also writes the DEF and the netlist that sign-off reads.
-STAGE_SCRIPTS := flow/lib/flow.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/tree.tcl flow/mrc/setup.tcl flow/mrc/clock.tcl
+STAGE_SCRIPTS := flow/lib/flow.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/spare.tcl flow/lib/tree.tcl flow/mrc/setup.tcl flow/mrc/clock.tcl
 
 define stage
 $(BUILD)/$(1)/inputs.stamp: $(2) FORCE

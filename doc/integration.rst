@@ -147,6 +147,62 @@ Scan
 - The shift through all eight chains was simulated on the final netlist
   (``make scan-shift``). No ATPG patterns have been generated.
 
+Spare cells
+-----------
+
+The layout carries 32 sets of spare cells for a metal-only fix, one set at
+each node of an 8 x 4 grid over the registers (steps of about 42 x 38 um).
+Every register has a spare of each type within the 48 um reach that the
+specification derives (Lochinver-MRC specification, Spare cells).
+
+=========== ======================== =====
+Type        Cell                     Count
+=========== ======================== =====
+``nand2``   ``NAND2x1_ASAP7_75t_R``  32
+``nor2``    ``NOR2x1_ASAP7_75t_R``   32
+``inv``     ``INVx1_ASAP7_75t_R``    32
+``buf``     ``BUFx2_ASAP7_75t_R``    32
+``aoi21``   ``AOI21x1_ASAP7_75t_R``  32
+``oai21``   ``OAI21x1_ASAP7_75t_R``  32
+``ao22``    ``AO22x1_ASAP7_75t_R``   32
+``xor2``    ``XOR2x1_ASAP7_75t_R``   32
+``flop``    ``SDFHx1_ASAP7_75t_R``   32
+tie         ``TIELOx1_ASAP7_75t_R``  32
+=========== ======================== =====
+
+A spare is named ``spare_<column>_<row>_<type>``, its tie
+``spare_<column>_<row>_tie`` and the tie's net ``spare_<column>_<row>_low``,
+with column 0 at the west and row 0 at the south. Every input of a set,
+the flop's ``CLK``, ``D``, ``SI`` and ``SE`` too, is on that net, and the
+outputs are open. The spare flops are in no scan chain and no clock tree.
+``build/mrc/final/spares.txt`` lists every spare with its place, and
+``spares_reach.txt`` beside it gives the farthest register and the area.
+
+A metal-only fix would use them so:
+
+- Cut the spare's inputs from the tie net, connect them and its output to
+  the nets of the fix, and route the changed nets on M2 to M7. Only the
+  wires and vias from V1 to M7 change. The cells, M1 with its rails, and
+  the grid's straps stay, as do M8 and M9, which belong to the SoC.
+- A spare flop used as a register takes a clock from the nearest leaf net
+  of its domain and, to keep the scan chains whole, stays out of them.
+- The fix is a script on the released routed database, as the ECO stage
+  is, and gets a sign-off configuration of its own with the same limits and
+  a ``[frozen]`` table against the released layout, for example:
+
+  .. code-block:: toml
+
+     [frozen]
+     start = "build/mrc/final/mrc.def"   # the released layout, rebuilt from its commit
+     keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+     layers = ["M1"]
+
+  ``base_layers`` holds every cell in its place, spares included, so that
+  the fix changes metal only, and ``clock_tree`` falls out of the list when
+  a spare flop joins a tree.
+
+No metal-only fix has been made, and this procedure has not been run.
+
 What rests on estimates
 -----------------------
 

@@ -499,6 +499,54 @@ the bank row and through the lanes. The capture pins are on the west edge,
 the soft output on the east edge, and the AHB, clocks, resets and scan on the
 south edge.
 
+Spare cells
+~~~~~~~~~~~
+
+A logic fix after tape-out should change metal only. For that the base
+layers carry sets of spare cells in the slow flavor (RVT), each with a tie
+cell that holds every input low and with the outputs open. A set has one
+cell of each type below, which covers a small fix. ASAP7 has no 2:1 mux, so
+``AO22x1`` with the set's inverter on the select serves as one.
+
+=========== ======================== ==========================================
+Type        Cell                     Use
+=========== ======================== ==========================================
+``nand2``   ``NAND2x1_ASAP7_75t_R``  gating, inversion with a tie
+``nor2``    ``NOR2x1_ASAP7_75t_R``   gating
+``inv``     ``INVx1_ASAP7_75t_R``    inversion, mux select
+``buf``     ``BUFx2_ASAP7_75t_R``    delay or a repeater on a new wire
+``aoi21``   ``AOI21x1_ASAP7_75t_R``  and-or terms
+``oai21``   ``OAI21x1_ASAP7_75t_R``  or-and terms
+``ao22``    ``AO22x1_ASAP7_75t_R``   2:1 mux
+``xor2``    ``XOR2x1_ASAP7_75t_R``   parity, compare, conditional inversion
+``flop``    ``SDFHx1_ASAP7_75t_R``   a register, of the design's register type
+=========== ======================== ==========================================
+
+A spare is useful only where a fix can reach it within the clock. We derive
+the reach at 941 ps as follows. A fix takes a net from the logic to a spare
+and the spare's output back, so the detour adds two unbuffered legs of the
+same length, each driven by an x1 cell. We allow the detour a tenth of the
+period, 94 ps at SS, or 47 ps a leg. At SS an x1 cell of these types drives
+with about 6.4 kOhm, the signal wire has 32 Ohm and 0.173 fF per um (the
+platform's average over M2 to M7), and a spare input loads about 1 fF. A leg
+of length L takes about 0.69 x 6.4 kOhm x (0.173 fF/um x L + 1 fF) +
+0.38 x 32 Ohm/um x 0.173 fF/um x L^2, which reaches 47 ps at L = 48 um. The
+reach is therefore 48 um as the wire runs.
+
+The sets stand on a regular grid over the registers as global placement
+leaves them, one set at each node. The grid's steps divide the registers'
+bounding box into equal cells no larger than the pitch, so a register lies
+at most half a step from its node in each direction, and the pitch may be up
+to the reach. We take 43 um, the reach less the width of a set (4.3 um) and
+the legalizer's moves. The flow places the sets after the scan chains are
+stitched, so the spare flops join no chain, and ties their clock pins low, so
+they join no clock tree. The combinational spares, their ties and the tie
+nets are dont_touch. The flops stay free because a dont_touch flop stops the
+tree builder, but they are fixed in place like every spare. Every later
+stage compares the spares with the stage before and fails on a removed,
+moved, resized or rewired spare. The spares may take at most 1% of the logic
+cells' area, and the synthesized netlist does not contain them.
+
 Sizes
 ~~~~~
 

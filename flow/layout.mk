@@ -26,7 +26,7 @@ PLACE_DB := $(PLACE)/$(BLOCK).odb
 PLACE_DEF := $(PLACE)/$(BLOCK).def
 PLACE_NETLIST := $(PLACE)/$(BLOCK).v
 PLACE_LOGS := $(FLOORPLAN)/floorplan.log $(PLACE)/place.log
-PLACE_SCRIPTS := flow/lib/flow.tcl flow/lib/scan.tcl flow/mrc/setup.tcl flow/mrc/place.tcl \
+PLACE_SCRIPTS := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spare.tcl flow/mrc/setup.tcl flow/mrc/place.tcl \
   $(wildcard $(FLOW_HOOKS)/place.tcl)
 
 $(PLACE)/inputs.stamp: $(FLOORPLAN_DB) FORCE

@@ -331,8 +331,13 @@ proc successors {net} {
 set domains {}
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$top getInsts] {
-  if {[string match SDF* [master_name $inst]]} {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    if {[is_flop $inst]} {
+      lappend spare_flops $inst
+    }
+  } elseif {[string match SDF* [master_name $inst]]} {
     lappend scan_flops $inst
   } elseif {[string match DFF* [master_name $inst]]} {
     lappend plain_flops $inst
@@ -341,6 +346,25 @@ foreach inst [$top getInsts] {
 if {[llength $plain_flops]} {
   fail "scan: [llength $plain_flops] flops have no scan, such as [[lindex $plain_flops 0] getName]"
 }
+
+# Spare flops stay out of the chains and the clock tree, every input tied.
+foreach inst $spare_flops {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set source [expr {$net eq "NULL" ? "" : [driver $net]}]
+      if {$source eq "" || ![string match TIE* [master_name [$source getInst]]]} {
+        fail "spare: [$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      fail "spare: [$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+}
+if {[llength $spare_flops] == 0} {
+  fail "spare: no spare flops"
+}
+puts "spare flops: [llength $spare_flops], out of the chains"
 
 # Flops that the output reaches past buffers and inverters, on their data
 # pins; a load of any other kind counts as logic.

@@ -17,6 +17,7 @@ GATE_ROLES = {"clock_gate_out_pin": "output", "clock_gate_clock_pin": "clock",
               "clock_gate_enable_pin": "enable", "clock_gate_test_pin": "test"}
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
+SPARE_PREFIX = "spare_"  # spare flops stand outside the chains
 LATCH = re.compile(r"^D[HL]Lx\d+_")
 BUFFER = re.compile(r"^(BUF|HB)\w*x")
 INVERTER = re.compile(r"^(INV|CKINV)\w*x")
@@ -168,7 +169,8 @@ def trace_chains(args):
             if directions.get(cell, {}).get(pin) == "output":
                 drivers[net] = (name, pin)
 
-    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
+    scan_flops = {name for name, (cell, _) in instances.items()
+                  if SCAN_FLOP.match(cell) and not name.lstrip("\\").startswith(SPARE_PREFIX)}
     on_chain = set()
     faults = []
     lines = []

@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/../lib/flow.tcl
 source $here/../lib/stage.tcl
+source $here/../lib/spare.tcl
 source $here/../lib/scan.tcl
 source $here/../lib/tree.tcl
 source $here/setup.tcl
@@ -44,6 +45,7 @@ repair_timing -hold -hold_margin $hold_margin_estimate {*}[flow::tool_args repai
 detailed_placement
 check_placement
 flow::save $block
+spare::hold
 
 estimate_parasitics -placement
 report_clock_skew

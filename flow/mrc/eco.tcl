@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/../lib/flow.tcl
 source $here/../lib/stage.tcl
+source $here/../lib/spare.tcl
 source $here/../lib/vt.tcl
 source $here/setup.tcl
 source $here/clock.tcl
@@ -117,3 +118,4 @@ detailed_route -output_drc $::env(FLOW_OUT)/drc.rpt -droute_end_iter 64 -or_seed
   {*}[flow::tool_args detailed_route]
 check_placement
 flow::save $block
+spare::hold

@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/../lib/flow.tcl
 source $here/../lib/stage.tcl
+source $here/../lib/spare.tcl
 source $here/setup.tcl
 source $here/clock.tcl
 set ::clock_tree_built 1
@@ -14,6 +15,8 @@ check_antennas
 # router's patches.
 flow::save $block 1
 write_verilog $::env(FLOW_OUT)/$block.v
+spare::hold
+spare::report $::env(FLOW_OUT)/spares_reach.txt
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

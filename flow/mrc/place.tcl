@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/../lib/flow.tcl
 source $here/../lib/scan.tcl
+source $here/../lib/spare.tcl
 source $here/setup.tcl
 flow::open_stage $::env(FLOW_IN)
 flow::hook place
@@ -14,6 +15,9 @@ scan::insert
 scan::buffer_tree scan_en $scan_buffer_master $scan_enable_fanout
 flow::save stitched
 
+# SPARE CELLS
+spare::insert
+
 # PORT BUFFERS
 # Synthesis buffers the outputs only.
 buffer_ports -inputs -buffer_cell $port_buffer_master
@@ -21,6 +25,7 @@ buffer_ports -inputs -buffer_cell $port_buffer_master
 # LEGALIZATION
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
+spare::fix
 flow::save legal
 
 # DESIGN REPAIR
@@ -30,6 +35,8 @@ detailed_placement
 check_placement
 flow::save $block 1
 write_verilog $::env(FLOW_OUT)/$block.v
+spare::write $::env(FLOW_OUT)/spares.txt
+spare::report $::env(FLOW_OUT)/spares_reach.txt
 
 estimate_parasitics -placement
 flow::report_timing $::env(FLOW_OUT)/timing.txt

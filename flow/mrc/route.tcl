@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/../lib/flow.tcl
 source $here/../lib/stage.tcl
+source $here/../lib/spare.tcl
 source $here/setup.tcl
 source $here/clock.tcl
 set ::clock_tree_built 1
@@ -40,3 +41,4 @@ check_placement
 detailed_route -output_drc $::env(FLOW_OUT)/drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1 \
   {*}[flow::tool_args detailed_route]
 flow::save $block
+spare::hold

@@ -70,3 +70,24 @@ set scan_sync_first {*meta*}         ;# first stage of mrc_sync and mrc_reset_sy
 # PLACEMENT
 set place_density 0.65
 set place_padding 1                  ;# sites left free on each side of a cell at legalization
+
+# SPARE CELLS
+# One set of each type at every node of a grid over the registers, in the
+# slow flavor. The reach of a metal-only fix and the pitch are derived in the
+# specification (Spare cells). ASAP7 has no 2:1 mux: AO22 with the spare
+# inverter on the select serves.
+set spare_prefix spare_
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_types {
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  inv   INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  ao22  AO22x1_ASAP7_75t_R
+  xor2  XOR2x1_ASAP7_75t_R
+  flop  SDFHx1_ASAP7_75t_R
+}
+set spare_reach 48                   ;# um, register to spare as the wire runs
+set spare_pitch 43                   ;# um, the reach less a set's width and the legalizer's moves
