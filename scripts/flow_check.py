@@ -12,6 +12,15 @@ CHECKS = [
     ("tool error", re.compile(r"\[ERROR |^Error: ")),
 ]
 
+# Spare flops have their clock pins tied low, so the timer lists them as
+# unclocked. The warning passes only where it lists spare flops alone.
+UNCLOCKED = re.compile(r"There are (\d+) unclocked register/latch pins")
+SPARE_CLOCK = re.compile(r"^\s+spare_\d+_\d+_flop/CLK$")
+
+
+def spares_only(pins, count):
+    return len(pins) == count and all(SPARE_CLOCK.match(pin) for pin in pins)
+
 
 def main():
     if len(sys.argv) < 2:
@@ -19,10 +28,15 @@ def main():
     faults = []
     for name in sys.argv[1:]:
         with open(name, errors="replace") as log:
-            for number, line in enumerate(log, 1):
-                for label, pattern in CHECKS:
-                    if pattern.search(line):
-                        faults.append(f"{name}:{number}: {label}: {line.strip()}")
+            lines = log.readlines()
+        for number, line in enumerate(lines, 1):
+            unclocked = UNCLOCKED.search(line)
+            if unclocked and spares_only(lines[number:number + int(unclocked.group(1))], int(unclocked.group(1))):
+                print(f"{name}:{number}: {unclocked.group(1)} spare flops, clock pins tied by design")
+                continue
+            for label, pattern in CHECKS:
+                if pattern.search(line):
+                    faults.append(f"{name}:{number}: {label}: {line.strip()}")
 
     # A check that stopped early has not judged the layout.
     with open(sys.argv[1], errors="replace") as log:
