@@ -52,8 +52,11 @@ proc tree::center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each pin joins the leaf net of its old tree whose driver is nearest.
-proc tree::attach {detached} {
+# Each pin joins the leaf net of its old tree whose driver is nearest. The
+# tree builder sized that driver for registers alone, so it takes the given
+# strong buffer for the bank's pin.
+proc tree::attach {detached strong} {
+  set master [[ord::get_db] findMaster $strong]
   foreach pair $detached {
     lassign $pair iterm net
     lassign [tree::center $iterm] x y
@@ -68,8 +71,13 @@ proc tree::attach {detached} {
       }
     }
     $iterm connect $best
-    puts [format "tree: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-      [flow::um $best_distance]]
+    set driver [[scan::driver $best] getInst]
+    set was [[$driver getMaster] getName]
+    if {$was ne $strong} {
+      $driver swapMaster $master
+    }
+    puts [format "tree: %s on %s, %.1f um from its driver %s (was %s)" [[$iterm getInst] getName] \
+      [$best getName] [flow::um $best_distance] $strong $was]
   }
 }
 

@@ -4,6 +4,7 @@
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5              ;# the layer that carries most of the tree
+set clock_bank_buffer BUFx12f_ASAP7_75t_L ;# drives a leaf that takes a bank's 25 fF clock pin
 
 # TARGETS
 set clock_max_skew 30                ;# ps, the whole tree at SS

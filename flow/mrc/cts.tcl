@@ -23,7 +23,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
   {*}[flow::tool_args clock_tree_synthesis]
-tree::attach $bank_clocks
+tree::attach $bank_clocks $clock_bank_buffer
 flow::save tree
 
 # TREE BALANCE
