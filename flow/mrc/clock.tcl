@@ -29,10 +29,12 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 # only real misses on their estimates, and the ECO brings every end to the
 # margin, without padding the ends that already meet it. Sign-off, with its
 # own extraction and the shift mode's port budgets, reads the worst paths up
-# to 6 ps below the ECO's figure, so the margin leaves 10 ps at sign-off.
+# to 6.1 ps below the margin: at the capture inputs 4.5 ps of extraction,
+# 1.1 ps of port budget and 0.5 ps that the repair leaves short. The margin
+# so leaves about 11 ps at sign-off.
 set setup_margin 5                   ;# ps
 set hold_margin_estimate 0           ;# ps, tree and routing stages
-set hold_margin 16                   ;# ps, ECO on extracted wires
+set hold_margin 17                   ;# ps, ECO on extracted wires
 
 # The clock wires to the bank pins run up to 48 um from their leaf buffer,
 # and sign-off read them about 5 ps later than the flow's extraction. The ECO
