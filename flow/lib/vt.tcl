@@ -56,7 +56,7 @@ proc vt::swap {inst master} {
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
 }
 
-proc vt::recover {margin} {
+proc vt::candidates {margin} {
   set candidates {}
   foreach inst [[flow::block] getInsts] {
     set master [$inst getMaster]
@@ -69,10 +69,14 @@ proc vt::recover {margin} {
       lappend candidates [list $inst {*}$parts $slack]
     }
   }
-  puts "vt: [llength $candidates] cells with $margin ps in hand, flavors before: [vt::counts]"
+  return $candidates
+}
 
-  # Widest slack first, where a swap seldom fails.
-  set swapped {}
+# Widest slack first, where a swap seldom fails. Each swapped cell is noted
+# with the master it had before the pass.
+proc vt::sweep {margin candidates swapped_name} {
+  upvar $swapped_name swapped
+  set count 0
   foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     lassign $candidate inst base flavor
     set slower [expr {$flavor eq "SL" ? {R L} : {R}}]
@@ -83,15 +87,22 @@ proc vt::recover {margin} {
       vt::swap $inst ${base}_ASAP7_75t_$to
       set slack [vt::slack $inst]
       if {$slack ne "" && $slack >= $margin} {
-        dict set swapped [$inst getName] ${base}_ASAP7_75t_$flavor
+        if {![dict exists $swapped [$inst getName]]} {
+          dict set swapped [$inst getName] ${base}_ASAP7_75t_$flavor
+        }
+        incr count
         break
       }
       vt::swap $inst ${base}_ASAP7_75t_$flavor
     }
   }
+  return $count
+}
 
-  # A swap also slows the cells that drive the new one a little. Paths that
-  # fell under the margin so get their swapped cells back.
+# A swap also slows the cells that drive the new one a little. Paths that
+# fell under the margin so get their swapped cells back.
+proc vt::restore {margin swapped_name} {
+  upvar $swapped_name swapped
   set restored 0
   while {1} {
     set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
@@ -108,8 +119,25 @@ proc vt::recover {margin} {
     }
     incr restored $count
     if {$count == 0} {
+      return $restored
+    }
+  }
+}
+
+# The restore gives back every swapped cell on a failing path, also those
+# that did not push it under, and their slack returns. Later rounds try
+# again every cell that still has the margin in hand.
+proc vt::recover {margin rounds} {
+  puts "vt: flavors before: [vt::counts]"
+  set swapped {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set candidates [vt::candidates $margin]
+    set count [vt::sweep $margin $candidates swapped]
+    set restored [vt::restore $margin swapped]
+    puts "vt: round $round, [llength $candidates] cells with $margin ps in hand, $count given a slower flavor,\
+      $restored given back, flavors after: [vt::counts]"
+    if {$count == $restored} {
       break
     }
   }
-  puts "vt: [dict size $swapped] cells given a slower flavor, $restored given back, flavors after: [vt::counts]"
 }

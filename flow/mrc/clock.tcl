@@ -47,3 +47,4 @@ set bank_hold_uncertainty 13         ;# ps
 # flavor. Sign-off reads the worst path up to 6 ps below it, so the margin
 # leaves 20 ps at sign-off.
 set vt_margin 30                     ;# ps
+set vt_rounds 3                      ;# sweeps, each followed by the give-back

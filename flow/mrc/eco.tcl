@@ -27,7 +27,7 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 flow::report_timing $::env(FLOW_OUT)/before.txt
 
 # THRESHOLD RECOVERY
-vt::recover $vt_margin
+vt::recover $vt_margin $vt_rounds
 flow::report_timing $::env(FLOW_OUT)/recovered.txt
 
 # STATE BEFORE
