@@ -189,7 +189,7 @@ proc spare::report {file} {
   set logic_area 0.0
   foreach inst [[flow::block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+    if {![string match CORE* [$master getType]] || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
       continue
     }
     set cell_area [expr {[flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
