@@ -26,7 +26,8 @@ View                            How it is made
                                 and its SPEF, one corner in a session of its own, with copies
                                 of the functional constraints that leave out
                                 ``set_driving_cell``, so that no input arc carries a driver
-``mrc.v``                       the final netlist, with scan, clock trees and hold buffers
+``mrc.v``                       the final netlist, with scan, clock trees, hold buffers and
+                                spare cells, proved equal to the RTL with ``scan_en`` at 0
 ``mrc.spef``                    the flow's extraction of the final layout
 ``mrc_*.sdc``                   the constraints of both modes (``func``, ``shift``) and the
                                 files they source
@@ -47,13 +48,14 @@ Timing models
 ~~~~~~~~~~~~~
 
 Read back against flat timing of the same ports and constraints, the models
-agree within 2.4 ps at SS and 0.6 ps at FF (Results, Timing models). The
-largest difference is the setup of ``htrans[1]`` at SS and of ``hsel`` at
-FF, which meet ``hready`` in one gate ahead of the AHB phase registers.
+agree within 2.2 ps at SS and 0.8 ps at FF (Results, Timing models). The
+largest difference at SS is the setup of ``htrans[1]``, which meets
+``hready`` in one gate ahead of the AHB phase registers, and at FF the late
+arc of ``hrdata[16]``.
 
 - Time the models with propagated clocks. With ideal clocks the timer moves
-  the block's clock pin earlier by the model's internal clock latency, about
-  180 to 270 ps for ``clk`` at SS.
+  the block's clock pin earlier by the model's internal clock latency, which
+  is of the order of the mean clock arrival below (293 ps for ``clk`` at SS).
 - The setup and hold arcs of the models include the block's 5% derates, but
   the clock-to-output arcs do not, so the top must apply its own cell derate
   to the block instance.
@@ -100,10 +102,10 @@ fed at exactly those points, which ``scripts/feed_points.py`` generates from
 the layout, and with 3.5 mW for every bank, which covers an idle bank's
 0.129 mW at SS (Results, Idle-power ratio).
 
-The drop of the block's own grid is 0.43% (2.71 mV) on both VDD and VSS at
-SS, so the block takes less than a fifth of the 2.5% budget and leaves the
+The drop of the block's own grid is at most 0.46% (2.90 mV on VSS, 2.64 mV
+on VDD) at SS, so the block takes less than a fifth of the 2.5% budget and leaves the
 rest to the SoC's grid above M8 (``ir_drop.rpt``). A sparser M8 grid raises
-the block's share. The block draws 126.3 mW in the sign-off workload at SS,
+the block's share. The block draws 126.9 mW in the sign-off workload at SS,
 of which the banks take 112.6 mW, with their 3.5 mW allowance.
 
 Clocks and resets
@@ -125,8 +127,8 @@ Port     Frequency   Notes
   input and 5 fF on every output. Capture inputs arrive 380 ps after the
   clock, the soft-output link takes 470 ps both ways, and the AHB ports take
   2.0 ns both ways, all counted from the mean arrival of the block's clock at
-  its registers. That mean arrival is 243 ps on ``clk`` and 250 ps on ``hclk``
-  at SS, and 145 and 147 ps at FF. The two are close because a chain of
+  its registers. That mean arrival is 293 ps on ``clk`` and 305 ps on ``hclk``
+  at SS, and 178 ps on both at FF. The two are close because a chain of
   buffers at the ``hclk`` port delays the fabric tree to the core tree's
   arrival.
 

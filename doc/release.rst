@@ -1,6 +1,70 @@
 Release note
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``mrc`` is the commit that adds this section. It is the RTL
+of release 1.0, frozen at commit ``1918169``, with a layout that carries 32
+sets of spare cells for a metal-only fix, and ``make signoff`` now proves
+the final netlist, the one handed over, equal to the RTL (run record
+Final-netlist equivalence and spare cells for release 1.2). Release 1.1
+stays commit ``e6f8a26`` and release 1.0 commit ``5872f27``, and each builds
+from its own commit.
+
+The whole sign-off of the 1.2 layout gives SIGNOFF PASS at ``mrc`` with the
+outline goal met, and the project's checks, the equivalence of the final
+netlist and the views pass in the same run. The utilization miss stays
+open and listed. The targets of 1.2 are the release's own, on sign-off's
+extraction in both modes:
+
+========================================== ===================== =========== ===========
+Figure                                     Target of 1.2         Release 1.1 Release 1.2
+========================================== ===================== =========== ===========
+Final netlist proved equal to the RTL      every point proved    not run     1,012 of 1,012
+A spare of each type within 48 um of       every register        no spares   40.5 um at
+every register                                                               most
+Spare cells' area                          1% of the logic or    none        0.42%
+                                           less
+Spares removed, moved or resized           none                  none        none
+Hold buffers                               3,480 or fewer        1,580       1,644
+Standard-cell leakage, pass (SS)           0.668 mW or less      0.436 mW    0.484 mW
+Setup at SS                                +20 ps or more        +24.5 ps    +27.8 ps
+Hold at FF                                 +10 ps or more        +10.3 ps    +11.0 ps
+Idle-power ratio                           15% or less           4.9%        5.0%
+SLVT share                                 35% or less           4.2%        5.5%
+Static IR drop, worst rail                 2.5%                  0.43%       0.46%
+========================================== ===================== =========== ===========
+
+Every target of 1.2 is met, so no row of 1.2 is listed in
+``signoff/pending``.
+
+Changes from 1.1:
+
+- ``make equiv-final`` proves the final netlist equal to the RTL with
+  ``scan_en`` at 0, and ``make signoff`` runs it. The check passes only with
+  every compare point compared and proved (Verification, Equivalence).
+- 320 spare cells (nine types and a tie in each of 32 sets) stand on a
+  grid over the registers, placed after global placement and held by every
+  later stage (Integration notes, Spare cells). The synthesized netlist and
+  its cell count do not change.
+- A leaf of the clock tree that takes a bank's clock pin gets the
+  strongest tree buffer, and the ECO's hold margin is 17 ps.
+- The ECO's flavor recovery sweeps again after its give-back, in up to
+  three rounds.
+
+What was not run or checked is as for 1.1 and 1.0 below, with these
+changes:
+
+- The final netlist is now proved equal to the RTL in functional mode.
+  Sign-off's own comparison of RTL and netlist still leaves 999 of its
+  30,422 compare points to 20,000 random cycles (its note in the 1.2 run),
+  and no check compares shift mode beyond the scan shift simulation.
+- No metal-only fix has been made with the spares. The reach of a fix rests
+  on a hand estimate of the wire's delay, not on a routed trial.
+- The mean clock arrival at the registers rose from 243 to 293 ps at SS,
+  because the tree builder placed the root gates deeper.
+
 Release 1.1
 -----------
 

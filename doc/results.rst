@@ -116,8 +116,8 @@ its own. The check fails on a negative slack and on a step that matches no
 register or no path.
 
 The figures come from the project's checks in the sign-off run of release
-1.1 (run record Hold buffers and leakage for release 1.1), where
-``make signoff`` runs ``make bank-timing`` on the final layout with the
+1.2 (run record Final-netlist equivalence and spare cells for release 1.2),
+where ``make signoff`` runs ``make bank-timing`` on the final layout with the
 parasitics that the sign-off run had just extracted
 (``build/signoff/mrc/parasitics/SS.spef`` and ``FF.spef``). The report is
 ``build/checks/bank_timing.txt``. Worst slack in ps, setup at SS / hold at
@@ -127,24 +127,24 @@ FF:
 Bank  \(a) address    \(b) request    \(c) SRAM       \(d) read       \(e) gather
       to request      to SRAM         to read         to gather       to sample
 ===== =============== =============== =============== =============== ===============
-0     212.2 / 83.5    526.0 / 18.8    497.3 / 219.9   253.3 / 92.2    217.0 / 23.1
-1     204.5 / 85.3    529.5 / 16.3    534.8 / 198.9   263.5 / 108.7   217.0 / 23.1
-2     189.6 / 72.2    537.5 / 15.2    487.4 / 204.7   319.3 / 85.9    217.0 / 23.1
-3     192.2 / 92.6    558.6 / 16.4    519.4 / 200.8   285.5 / 93.9    217.0 / 23.1
-4     121.4 / 83.2    582.4 / 14.3    574.0 / 191.7   260.7 / 94.5    217.0 / 23.1
-5     195.6 / 80.7    543.9 / 18.8    543.1 / 190.3   312.1 / 100.2   217.0 / 23.1
-6     246.0 / 76.3    600.2 / 20.4    566.4 / 196.8   230.2 / 92.4    217.0 / 23.1
-7     220.9 / 77.6    587.2 / 20.3    540.9 / 186.7   241.7 / 90.0    217.0 / 23.1
-8     233.6 / 62.1    552.1 / 20.1    577.9 / 181.3   225.9 / 82.6    217.0 / 23.1
-9     241.8 / 62.4    584.8 / 19.8    519.8 / 186.5   198.2 / 80.1    217.0 / 23.1
-10    249.5 / 59.3    601.6 / 19.1    514.4 / 200.3   123.4 / 76.0    217.0 / 23.1
-11    225.8 / 62.6    590.7 / 19.2    527.5 / 200.0   123.1 / 79.0    217.0 / 23.1
-12    243.2 / 57.5    594.1 / 18.9    492.1 / 209.8   106.4 / 75.9    217.0 / 23.1
-13    215.2 / 60.6    586.2 / 21.5    540.6 / 212.3   215.8 / 77.2    217.0 / 23.1
-14    235.3 / 60.2    517.6 / 27.5    542.4 / 198.4   235.3 / 68.1    217.0 / 23.1
-15    233.4 / 65.4    551.1 / 16.1    430.7 / 218.7   255.0 / 82.0    217.0 / 23.1
-16    276.1 / 61.0    496.8 / 18.6    468.3 / 217.9   215.4 / 65.7    217.0 / 23.1
-17    283.2 / 56.6    484.6 / 19.2    431.9 / 240.8   220.7 / 79.4    217.0 / 23.1
+0     195.5 / 87.3    524.5 / 18.5    474.1 / 219.2   168.2 / 92.0    196.5 / 27.8
+1     200.9 / 87.2    530.8 / 18.6    479.3 / 199.6   256.1 / 103.9   196.5 / 27.8
+2     162.6 / 74.5    542.9 / 17.2    502.3 / 209.8   308.4 / 84.6    196.5 / 27.8
+3     177.0 / 86.5    546.3 / 19.1    540.4 / 197.7   274.7 / 90.1    196.5 / 27.8
+4     168.0 / 89.8    582.5 / 21.6    550.7 / 190.4   265.9 / 91.3    196.5 / 27.8
+5     206.8 / 86.7    525.0 / 19.6    526.4 / 188.9   323.1 / 96.3    196.5 / 27.8
+6     206.4 / 81.8    600.5 / 21.1    568.2 / 193.1   230.1 / 88.4    196.5 / 27.8
+7     204.8 / 83.0    591.9 / 20.4    537.5 / 187.7   140.6 / 87.9    196.5 / 27.8
+8     263.5 / 62.0    539.7 / 21.0    567.9 / 180.2   213.9 / 77.9    196.5 / 27.8
+9     259.4 / 62.8    588.3 / 20.9    538.5 / 184.1   196.5 / 75.5    196.5 / 27.8
+10    266.0 / 63.0    595.6 / 19.8    549.4 / 188.1   106.5 / 74.7    196.5 / 27.8
+11    239.8 / 61.8    577.3 / 21.5    538.0 / 191.1   111.2 / 79.0    196.5 / 27.8
+12    259.2 / 57.7    583.5 / 20.2    532.7 / 201.8   166.3 / 59.2    196.5 / 27.8
+13    223.8 / 58.6    558.6 / 19.9    528.1 / 201.4   203.0 / 71.2    196.5 / 27.8
+14    254.5 / 58.2    547.4 / 23.5    562.2 / 198.3   226.6 / 69.2    196.5 / 27.8
+15    257.1 / 59.6    565.0 / 17.6    457.6 / 215.0   249.7 / 77.1    196.5 / 27.8
+16    266.8 / 54.4    496.3 / 18.2    455.3 / 217.0   226.5 / 58.8    196.5 / 27.8
+17    270.7 / 53.1    467.4 / 19.0    432.6 / 239.6   217.5 / 69.1    196.5 / 27.8
 ===== =============== =============== =============== =============== ===============
 
 Steps (b) and (c) time the SRAM through its typical-only view, with the 10%
@@ -152,11 +152,11 @@ derate of the constraints, so their figures are estimates. Every bank feeds
 the same lane gather registers, so (e) is the same in every row.
 
 All 90 steps have positive slack at both corners. The least setup slack,
-106.4 ps, is from ``read_lane`` of bank 12 to the enable of a leaf gate of
-the lane gather register. The least hold slack, 14.3 ps at FF, is from
-``request_addr[10]`` of bank 4 to ``addr_in[10]`` of its SRAM. Before the
-hold ECO (run record Hold margin on extracted wires) the SRAM pins were the
-block's worst hold paths, at +5.9 ps.
+106.5 ps, is from ``read_lane[1]`` of bank 10 to the data pin of
+``word_valid`` in the gather register of lane 1. The least hold slack,
+17.2 ps at FF, is from ``request_addr[0]`` of bank 2 to ``addr_in[0]`` of
+its SRAM. Before the hold ECO (run record Hold margin on extracted wires) the
+SRAM pins were the block's worst hold paths, at +5.9 ps.
 
 Idle-power ratio
 ----------------
@@ -184,7 +184,7 @@ The figures leave out:
 - The quiet ports of a real system. The testbench drives noise on idle
   ports, as described below.
 
-The figures come from ``make idle-power`` in the same run of release 1.1, on
+The figures come from ``make idle-power`` in the same run of release 1.2, on
 the final layout with the flow's extraction (``build/mrc/final/mrc.spef``),
 report ``build/checks/idle_power.txt``. The activity dumps
 (``build/checks/idle_power/idle.vcd`` and ``pass.vcd``) come from the final
@@ -200,26 +200,26 @@ Group              Idle                       Pass
 ------------------ -------------------------- --------------------------
 \                  Dynamic  Leakage  Total    Dynamic  Leakage  Total
 ================== ======== ======== ======== ======== ======== ========
-Sequential         0.158    0.141    0.298    9.020    0.127    9.148
-Combinational      0.093    0.166    0.259    9.111    0.186    9.297
-Clock              0.597    0.144    0.741    8.115    0.123    8.239
-Standard cells     0.848    0.451    1.298    26.247   0.436    26.683
-Macros, apart      0.000    2.320    2.320    51.807   2.320    54.128
+Sequential         0.159    0.158    0.317    9.165    0.141    9.306
+Combinational      0.089    0.202    0.291    9.359    0.229    9.587
+Clock              0.616    0.137    0.753    8.360    0.114    8.474
+Standard cells     0.864    0.497    1.360    26.884   0.484    27.368
+Macros, apart      0.000    2.320    2.320    51.812   2.320    54.133
 ================== ======== ======== ======== ======== ======== ========
 
-The ratio is 1.298 / 26.683 mW = 4.9%, against the specification's 15%.
-Leakage is 35% of the idle standard-cell power, and clock gating cannot
+The ratio is 1.360 / 27.368 mW = 5.0%, against the specification's 15%.
+Leakage is 37% of the idle standard-cell power, and clock gating cannot
 reach it.
 
 The clock network (the clock tree buffers and the clock gates) takes
-0.741 mW in idle, which is 57% of the idle standard-cell power and 20% of
-the idle total with the macros. Its dynamic part is 70% of all dynamic power
+0.753 mW in idle, which is 55% of the idle standard-cell power and 20% of
+the idle total with the macros. Its dynamic part is 71% of all dynamic power
 in idle. In the pass it is 31% of standard-cell power.
 
 What keeps switching in idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In idle 997 cells switch, for 0.848 mW of dynamic power. The report gives
+In idle 1,015 cells switch, for 0.864 mW of dynamic power. The report gives
 it by module. A cell of the RTL hierarchy counts for its module, and the
 cells that synthesis and the layout added outside it (clock tree, leaf clock
 gates, port and hold buffers, logic) are shared among the modules whose
@@ -229,12 +229,12 @@ power in uW:
 ========================= ========= ======= ======== ======= =======
 Module                    Cells     Own     Shared   Total   Share
 ========================= ========= ======= ======== ======= =======
-``u_capture``             48        18.1    226.8    244.9   28.9%
-``u_cdc``                 20        6.4     220.9    227.4   26.8%
-``u_control``             126       106.7   102.4    209.2   24.7%
-``u_ahb_slave``           304       24.4    119.5    144.0   17.0%
-root gates (3)            3         2.8     13.2     16.0    1.9%
-``u_reset_sync``          2         2.2     4.1      6.3     0.7%
+``u_control``             126       108.1   127.6    235.7   27.3%
+``u_capture``             48        18.2    200.2    218.3   25.3%
+``u_cdc``                 20        6.4     190.3    196.7   22.8%
+``u_ahb_slave``           304       24.3    138.5    162.8   18.8%
+root gates (3)            3         2.3     39.2     41.5    4.8%
+``u_reset_sync``          2         2.1     6.5      8.5     1.0%
 ========================= ========= ======= ======== ======= =======
 
 No register changes its value in idle (sequential switching power is
@@ -244,18 +244,18 @@ No register changes its value in idle (sequential switching power is
   register, the synchronizers and the reset synchronizer, which are on the
   ungated clock by design, and to the clock pins of the three root gates and
   of the leaf gates behind it. The largest single cells are buffers of
-  this tree, a first-level buffer (18.6 uW), the root buffer (17.7 uW) and
-  leaf buffers of 16.7 to 18.5 uW each. The configuration shadow in
-  ``u_cdc`` sits behind leaf gates, so only their clock pins and the tree to
-  them switch, which is why ``u_cdc`` has 20 registers switching but 221 uW
-  shared.
+  this tree, ``clkbuf_leaf_3_clk`` (25.2 uW), eight more leaf buffers of
+  16.4 to 18.6 uW each and ``clkbuf_3_2__f_clk`` (16.2 uW). The
+  configuration shadow in ``u_cdc`` sits behind leaf gates, so only their
+  clock pins and the tree to them switch, which is why ``u_cdc`` has 20
+  registers switching but 190 uW shared.
 - The ``hclk`` tree has no root gate, so 304 registers of the AHB slave are
   clocked in every ``hclk`` cycle.
 - The input buffers of the capture and AHB ports switch, with the hold
   buffers behind them, because the testbench drives
   noise on the capture marks and data while ``cap_valid`` is low and on the
   address, size and write data of idle AHB cycles (Verification, Testbench).
-  The registers behind them do not load it. This is most of the 0.093 mW of
+  The registers behind them do not load it. This is most of the 0.089 mW of
   combinational dynamic power, and a quiet bus in the SoC will not spend it.
 
 A later release
@@ -265,9 +265,9 @@ The cheapest further cut is a root gate for the control's own clock. Its
 enable would be a running pass, an armed or open capture, a pending debug
 access or the synchronized command request, and the command's synchronizer
 would stay on the free clock, so that the control wakes a cycle before it
-acts. The figures put ``u_control`` at 0.209 mW of the idle dynamic power, so
-the idle standard-cell power would fall by at most that, from 1.298 to about
-1.09 mW, and the ratio from 4.9% to about 4.1%. The clock tree above the new
+acts. The figures put ``u_control`` at 0.236 mW of the idle dynamic power, so
+the idle standard-cell power would fall by at most that, from 1.360 to about
+1.12 mW, and the ratio from 5.0% to about 4.1%. The clock tree above the new
 gate keeps running, so the real saving will be somewhat smaller. The change
 costs one clock-gate cell and an enable term, and it changes the RTL, so it
 is left for a later release.
@@ -281,30 +281,31 @@ port arcs are timed against flat timing of the same ports on the final
 database with the flow's extraction. Both sides take the same copies of the
 functional constraints without ``set_driving_cell`` (``make views``, reports
 ``build/mrc/views/model_compare_SS.txt`` and ``model_compare_FF.txt``, from
-the run of release 1.1). Figures are in ps from the clock edge at the block's
+the run of release 1.2). Figures are in ps from the clock edge at the block's
 port, with no input slew and the 5 fF load of the constraints. The largest
 difference of each group, model less flat:
 
 ======================= ====== ========= ========= =========
 Group                   Ports  Check     SS        FF
 ======================= ====== ========= ========= =========
-Capture inputs          39     setup     +0.01     +0.01
-Capture inputs          39     hold      -0.01     -0.01
-Soft outputs            15     late      -0.43     +0.20
-Soft outputs            15     early     -0.51     -0.23
-AHB inputs              52     setup     +2.35     +0.51
+Capture inputs          39     setup     -0.01     +0.01
+Capture inputs          39     hold      -0.01     +0.01
+Soft outputs            15     late      -0.69     +0.33
+Soft outputs            15     early     -0.80     -0.38
+AHB inputs              52     setup     +2.20     +0.50
 AHB inputs              52     hold      +0.01     -0.01
-AHB read data           32     late      +0.59     +0.48
-AHB read data           32     early     -0.88     -0.21
-AHB response            2      late      +0.08     +0.37
-Scan outputs            8      late      +0.78     +0.44
+AHB read data           32     late      +0.86     +0.75
+AHB read data           32     early     -0.78     -0.28
+AHB response            2      late      +0.51     +0.42
+Scan outputs            8      late      +0.63     +0.54
 ======================= ====== ========= ========= =========
 
-Every difference lies within 2.4 ps, and all but the AHB inputs' setup at
-SS within 0.9 ps. The report names ``htrans[1]`` for that one, and ``hsel``
-for the largest at FF. Both meet ``hready`` in one gate ahead of the AHB
-phase registers. The cause was not traced further. The output differences
-are of the size of the interpolation between the model's load points.
-``scan_en``, held in each mode, and ``htrans[0]``, which is not read, have
-no arc on either side. The comparison covers only the zero-slew point and
-the 5 fF load.
+Every difference lies within 2.2 ps, and all but the AHB inputs' setup at
+SS within 0.9 ps. The report names ``htrans[1]`` for that one, and again for
+the AHB inputs' setup at FF (+0.50 ps). It meets ``hready`` in one gate ahead
+of the AHB phase registers. The cause was not traced further. The largest
+difference at FF is that of the AHB read data (``hrdata[16]``, +0.75 ps).
+The output differences are of the size of the interpolation between the
+model's load points. ``scan_en``, held in each mode, and ``htrans[0]``,
+which is not read, have no arc on either side. The comparison covers only
+the zero-slew point and the 5 fF load.

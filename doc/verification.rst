@@ -315,6 +315,47 @@ phase error (10 bits), of the scaled samples ``z`` and of the weighted
 samples ``v``. The arithmetic cannot reach them: ``|y|`` is at most 80, so
 ``|e|`` is at most 50, ``|z|`` at most 320 and ``|v|`` at most 1,275.
 
+Equivalence
+-----------
+
+Four comparisons reach the netlists, all with ``scan_en`` at 0:
+
+======================================= ========================================== ===================
+Comparison                              Method                                     Run by
+======================================= ========================================== ===================
+placed netlist against the RTL          proof by the equivalence check             ``make equiv``, CI
+final netlist against the RTL           proof by the equivalence check             ``make equiv-final``
+                                                                                   in ``make signoff``
+final netlist against the synthesized   sign-off's ``equiv``, a proof              ``make signoff``
+netlist
+final netlist against the RTL           sign-off's ``rtl``, a proof with 999 of    ``make signoff``
+                                        30,422 points left to random cycles
+======================================= ========================================== ===================
+
+The final netlist is the one handed over in the views, with the clock
+trees, the hold buffers, the ECO's flavor and size changes and the spare
+cells. The equivalence check compares it with the RTL at 1,012 points: the
+49 outputs other than ``scan_out``, the 954 input pins of the 18 banks and 9
+further register inputs. The registers are left free, not paired one to
+one, so registers that synthesis merged, dropped or kept under another
+encoding need no partner. It rests on these assumptions, which its report
+states: ``scan_en`` is held at 0 and ``scan_out`` leaves both designs; the
+RTL may start in any state that serves; glitches on clocks and resets are
+not looked for; fill, tap and decap cells are left out; and the banks are
+compared at their pins. The check passes only where the checker's report
+gives the verdict of equivalence with every point compared, no difference
+and no budget spent. In the recorded sign-off run of release 1.2 it proved
+all 1,012 points in 29 s (83 s of CPU time, 2.0 GB).
+
+We saw the check fail twice on bad input. On a copy of the 1.1 final
+netlist with one ``NAND2x1`` turned into a ``NOR2x1`` the checker found no
+proof within its 900 s budget and ended undecided, which fails. A report
+with one compare point short of the count also fails.
+
+Shift mode is not compared by any of the four. The scan shift simulation
+(``make scan-shift``) shifts a pattern through all eight chains of the final
+netlist and checks every chain's length and inversion.
+
 Readings of the specification
 -----------------------------
 

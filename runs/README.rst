@@ -208,3 +208,33 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,360
      - Hold buffers and leakage for release 1.1
+   * - 1.2 spares, run 1
+     - ``5b7fc24``
+     - sign-off timing, logic and LVS (``--only``)
+     - +29.7
+     - 0
+     - +9.9 (miss of the 1.2 target)
+     - 
+     - 
+     - 9,515
+     - Final-netlist equivalence and spare cells for release 1.2
+   * - 1.2 bank leaf buffer, ECO hold margin 17 ps, run 2
+     - ``f00eb9e``
+     - sign-off, recorded
+     - +27.5
+     - 0
+     - +11.1
+     - 14 edges, free tracks left
+     - 0
+     - 9,468
+     - Final-netlist equivalence and spare cells for release 1.2
+   * - Release 1.2 sign-off, recovery in rounds, recorded (run 3)
+     - ``02561b4``
+     - sign-off
+     - +27.8
+     - 0
+     - +11.0
+     - 14 edges, free tracks left
+     - 0
+     - 9,468
+     - Final-netlist equivalence and spare cells for release 1.2
