@@ -4,7 +4,7 @@ Release note
 Release 1.2
 -----------
 
-Release 1.2 of ``mrc`` is the commit that adds this section. It is the RTL
+Release 1.2 of ``mrc`` is commit ``f741f75``. It is the RTL
 of release 1.0, frozen at commit ``1918169``, with a layout that carries 32
 sets of spare cells for a metal-only fix, and ``make signoff`` now proves
 the final netlist, the one handed over, equal to the RTL (run record
@@ -14,7 +14,9 @@ from its own commit.
 
 The whole sign-off of the 1.2 layout gives SIGNOFF PASS at ``mrc`` with the
 outline goal met, and the project's checks, the equivalence of the final
-netlist and the views pass in the same run. The utilization miss stays
+netlist and the views pass in the same run. ``make signoff`` on a fresh
+clone of ``f741f75`` did so as well, with every recorded figure repeated
+and the final DEF the same bit for bit. The utilization miss stays
 open and listed. The targets of 1.2 are the release's own, on sign-off's
 extraction in both modes:
 

@@ -238,3 +238,13 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,468
      - Final-netlist equivalence and spare cells for release 1.2
+   * - Release 1.2, clean rebuild
+     - ``f741f75``
+     - sign-off, from a fresh clone
+     - +27.8
+     - 0
+     - +11.0
+     - 14 edges, free tracks left
+     - 0
+     - 9,468
+     - Final-netlist equivalence and spare cells for release 1.2

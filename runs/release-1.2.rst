@@ -16,14 +16,14 @@ its clock trees, hold buffers, the ECO's flavor and size changes and the
 spares, against the RTL, with ``scan_en`` held at 0. ``make signoff`` runs
 it after the sign-off. The check takes the checker's verdict only with
 every compare point compared and proved, no difference and no budget
-spent, and writes ``summary.txt``:
+spent, and writes ``summary.txt``, here from run 3 below:
 
 .. code-block:: text
 
    verdict EQUIVALENT (exit 0, end pass)
    compare points 1012 of 1012, among them 49 outputs and 954 bank pins, differences 0
    state elements 9758 in the RTL, 11155 in the netlist
-   run time 28 s wall, 79 s CPU, 2088 MB
+   run time 29 s wall, 83 s CPU, 2001 MB
    assumes inputs held at constants: scan_en=0
    assumes the golden powers up in whatever state serves
 
@@ -166,6 +166,37 @@ them on the root buffer's own net. The port budgets count from the mean
 arrival, so timing does not change with it, but the clock network takes
 5.71 mW in the workload against 5.38 mW, and the figure that the
 Integration notes give to the SoC has changed with it.
+
+Clean rebuild of the release commit
+-----------------------------------
+
+``make signoff`` then ran once from a fresh clone of the release commit
+``f741f75``, with an empty build folder. It rebuilt every stage, and its
+final DEF equals that of run 3 bit for bit. It took 60 minutes and ended
+with ``signoff: pass``. All 100 figures of the sign-off report equal run
+3's, except the RTL simulation time, and the project's reports (idle power,
+bank timing, repair report, timing models) are the same:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 546 s
+   PASS  mutants      2 of 2 items passed, 1962 s
+   PASS  drc          3 of 3 items passed, 2245 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SLVT share 5.5% (limit 35%)
+   utilization 14.2% (9159 um2 of cells), target 53%
+   verdict EQUIVALENT (exit 0, end pass)
+   compare points 1012 of 1012, among them 49 outputs and 954 bank pins, differences 0
+   run time 31 s wall, 87 s CPU, 2055 MB
+   SCAN PASS 8 chains, 2488 shift cycles
+   bank timing: 18 banks x 5 steps, setup at SS and hold at FF, 0 faults
+   idle power: standard cells: idle 1.360 mW (leakage 0.497), pass 27.368 mW (leakage 0.484), ratio 5.0% against 15%
+   LATENCY PASS 72 of 72 cells at exactly 6 cycles, 1080 reads timed
+   signoff: pass
+
+Its spare report gives the area with the ties, 39.66 um2 (0.42%).
 
 Review notes on 1.1
 -------------------
