@@ -16,16 +16,14 @@ its clock trees, hold buffers, the ECO's flavor and size changes and the
 spares, against the RTL, with ``scan_en`` held at 0. ``make signoff`` runs
 it after the sign-off. The check takes the checker's verdict only with
 every compare point compared and proved, no difference and no budget
-spent, and writes ``summary.txt``, here from run 3 below:
+spent, and writes ``summary.txt``, here from run 3 below (the whole
+summary and the checker's verdict line are kept in ``tools/logs``):
 
 .. code-block:: text
 
-   verdict EQUIVALENT (exit 0, end pass)
    compare points 1012 of 1012, among them 49 outputs and 954 bank pins, differences 0
    state elements 9758 in the RTL, 11155 in the netlist
    run time 29 s wall, 83 s CPU, 2001 MB
-   assumes inputs held at constants: scan_en=0
-   assumes the golden powers up in whatever state serves
 
 The nine further points are register inputs. The registers are free, not
 paired one to one, so no register needs a partner. Before the spares went
@@ -86,7 +84,7 @@ drives a net (seen failing on a DEF with one spare clock pin cut from its
 tie).
 
 The spares brought two warnings. The resizer reports each tie as holding
-too many pins (``RSZ-9918``) and leaves it, as dont_touch asks. The timer
+too many pins and leaves it, as dont_touch asks. The timer
 lists the 32 spare flop clock pins as unclocked registers, so the placed
 flow check, which failed on that warning, now passes it where it lists
 spare flops alone. Sign-off's structure, crossings, equivalence, LVS and
@@ -144,7 +142,6 @@ Run 3 is the release layout. ``make signoff SIGNOFF_ARGS=--record`` on
    SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SLVT share 5.5% (limit 35%)
    utilization 14.2% (9159 um2 of cells), target 53%
-   verdict EQUIVALENT (exit 0, end pass)
    compare points 1012 of 1012, among them 49 outputs and 954 bank pins, differences 0
    run time 29 s wall, 83 s CPU, 2001 MB
    SCAN PASS 8 chains, 2488 shift cycles
@@ -187,7 +184,6 @@ bank timing, repair report, timing models) are the same:
    SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SLVT share 5.5% (limit 35%)
    utilization 14.2% (9159 um2 of cells), target 53%
-   verdict EQUIVALENT (exit 0, end pass)
    compare points 1012 of 1012, among them 49 outputs and 954 bank pins, differences 0
    run time 31 s wall, 87 s CPU, 2055 MB
    SCAN PASS 8 chains, 2488 shift cycles
