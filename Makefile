@@ -1,7 +1,20 @@
 BLOCK := mrc
-BUILD := build/$(BLOCK)
 LANES := 4
 FLOW_THREADS := 8
+
+# SPEED GRADES
+# Both grades build the same RTL with the same flow and constraints, each in
+# a folder of its own. The constraints take the core clock's period and setup
+# uncertainty from MRC_GRADE; the simulations take the period from here.
+GRADES := mrc mrc_fast
+GRADE := mrc
+ifneq ($(words $(filter $(GRADE),$(GRADES))),1)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+export MRC_GRADE := $(GRADE)
+CLK_PERIOD_NS := $(if $(filter mrc_fast,$(GRADE)),0.833,0.941)
+BUILD := build/$(GRADE)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMP := python3 scripts/stamp.py
@@ -17,7 +30,8 @@ ASAP7_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
   $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cts route eco final gds final-picture doc-picture ci ci-flow equiv equiv-final early slvt signoff views clean FORCE
+.PHONY: all synth cts route eco final gds final-picture doc-picture ci ci-flow equiv equiv-final early slvt signoff \
+  signoff-grade views clean FORCE
 
 all: final
 
@@ -30,7 +44,7 @@ export FLOW_NETLIST := $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.stamp: FORCE
 	@$(STAMP) $@ design.json $(RTL) $(SDC_FILES) tools/synth.tcl \
-	  --text "LANES $(LANES)" --text "$(SYNTHESIS_VERSION)"
+	  --text "LANES $(LANES)" --text "grade $(GRADE)" --text "$(SYNTHESIS_VERSION)"
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.stamp
 	rm -rf $(SYNTH)/stages $(SYNTH)/hints
@@ -174,20 +188,20 @@ $(VIEWS)/model_compare_%.txt: $(VIEWS)/model_flat_%.tsv $(VIEWS)/$(BLOCK).lef
 # The drop and the power of the block as the sign-off run in SIGNOFF_OUT
 # found them, with the windows of the idle-power check beside them. Both
 # reports refuse a run of another layout.
-SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+SIGNOFF_OUT ?= build/signoff/$(GRADE)
 IDLE_POWER_REPORT := $(CHECKS)/idle_power.txt
 
 $(VIEWS)/signoff.stamp: FORCE
 	@$(STAMP) $@ $(SIGNOFF_OUT)/report.json --text "$(SIGNOFF_OUT)"
 
-$(VIEWS)/ir_drop.rpt: $(VIEWS)/signoff.stamp $(FINAL_DEF) scripts/ir_drop_report.py signoff/mrc.limits.toml \
+$(VIEWS)/ir_drop.rpt: $(VIEWS)/signoff.stamp $(FINAL_DEF) scripts/ir_drop_report.py signoff/$(GRADE).limits.toml \
   signoff/mrc.feed.toml
-	python3 scripts/ir_drop_report.py $(SIGNOFF_OUT) --limits signoff/mrc.limits.toml \
+	python3 scripts/ir_drop_report.py $(SIGNOFF_OUT) --limits signoff/$(GRADE).limits.toml \
 	  --feed signoff/mrc.feed.toml --layout $(FINAL_DEF) > $@
 
 $(VIEWS)/power.rpt: $(VIEWS)/signoff.stamp $(FINAL_DEF) $(IDLE_POWER_REPORT) scripts/power_report.py \
-  signoff/mrc.limits.toml
-	python3 scripts/power_report.py $(SIGNOFF_OUT) --limits signoff/mrc.limits.toml --idle $(IDLE_POWER_REPORT) \
+  signoff/$(GRADE).limits.toml
+	python3 scripts/power_report.py $(SIGNOFF_OUT) --limits signoff/$(GRADE).limits.toml --idle $(IDLE_POWER_REPORT) \
 	  --layout $(FINAL_DEF) > $@
 
 views: $(VIEWS_LIBS) $(VIEWS)/$(BLOCK).lef $(FINAL_GDS) $(MODEL_CHECK) $(VIEWS)/ir_drop.rpt $(VIEWS)/power.rpt
@@ -234,41 +248,63 @@ $(EQUIV_FINAL)/pass: $(EQUIV_FINAL)/inputs.stamp
 equiv-final: $(EQUIV_FINAL)/pass
 
 early: $(PLACE_DEF)
-	signoff run signoff/mrc.toml -j $(FLOW_THREADS) --early $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACE_DEF) --out $(BUILD)/early
 
 slvt: $(FINAL_NETLIST)
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)
 
-# The whole sign-off, then the project's own checks on the final layout.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# SIGN-OFF
+# The whole sign-off of one grade, then the project's own checks on its final
+# layout. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# make signoff builds the layouts of both grades side by side and then signs
+# off one grade at a time, since a sign-off run takes most of the machine.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_ARGS :=
 
-signoff: $(FINAL_GDS)
+signoff-grade: $(FINAL_GDS)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/mrc.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) slvt || echo slvt >> $(SIGNOFF_FAILED)
 	$(MAKE) utilization || echo utilization >> $(SIGNOFF_FAILED)
 	$(MAKE) equiv-final || echo equiv-final >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECKS_STAGE=final CHECKS_SPEF=$(BUILD)/final/$(BLOCK).spef || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) repair-report || echo repair-report >> $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "signoff: pass"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff $(GRADE): failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff $(GRADE): pass"
 
-# Every step runs, so that one report shows all that failed.
-CI_FAILED := $(BUILD)/ci.failed
+GRADE_LAYOUTS := $(addprefix layout-,$(GRADES))
+
+.PHONY: $(GRADE_LAYOUTS)
+$(GRADE_LAYOUTS): layout-%:
+	$(MAKE) GRADE=$* gds
+
+signoff:
+	$(MAKE) -j $(words $(GRADES)) -O $(GRADE_LAYOUTS)
+	@status=0; for grade in $(GRADES); do $(MAKE) signoff-grade GRADE=$$grade || status=1; done; \
+	  if [ $$status = 0 ]; then echo "signoff: pass in $(GRADES)"; else echo "signoff: failed"; fi; exit $$status
+
+# CONTINUOUS INTEGRATION
+# The bench, coverage and mutants once, then each grade through placement, its
+# equivalence and sign-off's early run, both grades side by side. Every step
+# runs, so that one report shows all that failed.
+CI_FAILED := build/ci.failed
+CI_GRADES := $(addprefix ci-,$(GRADES))
 
 ci:
-	@mkdir -p $(BUILD) && rm -f $(CI_FAILED)
+	@mkdir -p build && rm -f $(CI_FAILED)
 	signoff run signoff/mrc.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci || echo signoff >> $(CI_FAILED)
-	$(MAKE) ci-flow || echo ci-flow >> $(CI_FAILED)
-	$(MAKE) equiv || echo equiv >> $(CI_FAILED)
-	$(MAKE) early || echo early >> $(CI_FAILED)
-	$(MAKE) placement-check || echo placement-check >> $(CI_FAILED)
+	$(MAKE) -j $(words $(GRADES)) -O $(CI_GRADES)
 	@if [ -s $(CI_FAILED) ]; then echo "ci: failed:" $$(cat $(CI_FAILED)); exit 1; fi
 	@echo "ci: pass"
+
+.PHONY: $(CI_GRADES)
+$(CI_GRADES): ci-%:
+	$(MAKE) GRADE=$* ci-flow || echo "ci-flow $*" >> $(CI_FAILED)
+	$(MAKE) GRADE=$* equiv || echo "equiv $*" >> $(CI_FAILED)
+	$(MAKE) GRADE=$* early || echo "early $*" >> $(CI_FAILED)
+	$(MAKE) GRADE=$* placement-check || echo "placement-check $*" >> $(CI_FAILED)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,9 +1,17 @@
+# SPEED GRADE
+# MRC_GRADE picks the core clock's period and setup uncertainty. Setup
+# uncertainty is 3% of each period, rounded up to the next 0.1 ps.
+set grades {mrc {941 28.3} mrc_fast {833 25.0}}
+if {![info exists ::env(MRC_GRADE)] || ![dict exists $grades $::env(MRC_GRADE)]} {
+  error "MRC_GRADE must name a speed grade: [dict keys $grades]"
+}
+lassign [dict get $grades $::env(MRC_GRADE)] clk_period clk_setup_uncertainty
+
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 
-# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps.
-set_clock_uncertainty -setup 28.3 [get_clocks clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
@@ -35,15 +43,15 @@ set_output_delay {*}[at_mean_arrival hclk] -max 2000 $ahb_out
 # SCAN PORTS
 # Outside shift the chain ends carry no function, so they have no budget of
 # their own. One core period bounds their paths, which keeps their wires short.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_out[*]}]
 
 # CORE RESET
 # rst_n is asynchronous and enters through the two-flop reset synchronizer.
 # One core period bounds its path there.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 
 # CROSSINGS
@@ -51,5 +59,5 @@ set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 # payload register that the four-phase handshake holds stable for at least two
 # cycles of the sampling clock. One period of the faster clock bounds the skew
 # between the bits of a word that crosses, well inside that window.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

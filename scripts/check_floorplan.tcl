@@ -178,7 +178,7 @@ puts "pins: [llength [$top getBTerms]] checked"
 # ROUTING LAYERS
 # The flow's layer range and every wire stay within the specification's top
 # layers, read from the locked limits.
-set limits [open $here/../signoff/$block.limits.toml]
+set limits [open $here/../signoff/$::env(MRC_GRADE).limits.toml]
 set text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $text -> limit_signal

@@ -5,7 +5,7 @@
 # or final); CHECKS_SPEF names extracted parasitics, with %s for the corner,
 # in place of the estimate from the placement. The checks take the files of
 # that stage as they are and never start the flow.
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECKS_THREADS := 4
 CHECKS_STAGE := place
 CHECKS_SPEF :=
@@ -18,7 +18,7 @@ CHECKS_SDC := constraints/mrc_func.sdc
 CHECKS_ENV = CHECK_DESIGN=$(CHECKS_DESIGN) CHECK_CLOCKS=$(CHECKS_CLOCKS) CHECK_SDC=$(CHECKS_SDC) \
   CHECK_SPEF='$(CHECKS_SPEF)'
 
-.PHONY: checks scan-shift xcheck bank-timing idle-power clock-report repair-report
+.PHONY: checks scan-shift xcheck bank-timing idle-power clock-report repair-report path-classes
 
 checks: scan-shift xcheck bank-timing idle-power latency
 
@@ -81,13 +81,13 @@ xcheck: $(XCHECK)/pass
 
 # CROSSBAR TIMING
 # Worst setup slack at SS and hold slack at FF of the five register steps of
-# each bank's read, in build/checks/bank_timing.txt. Each corner is timed in
+# each bank's read, in build/GRADE/checks/bank_timing.txt. Each corner is timed in
 # a session of its own, and a last run joins and judges the two. At the final
 # stage the parasitics are those of the last sign-off run where it left them,
 # else the flow's extraction. In BANK_TIMING_SPEF, %s stands for the corner,
 # SS or FF.
 BANK_TIMING := $(CHECKS)/bank_timing
-SIGNOFF_PARASITICS := build/signoff/$(BLOCK)/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(GRADE)/parasitics
 BANK_TIMING_SPEF = $(if $(filter final,$(CHECKS_STAGE)),$(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),$(SIGNOFF_PARASITICS)/%s.spef,$(BUILD)/final/$(BLOCK).spef),$(CHECKS_SPEF))
 
 $(BANK_TIMING)/pass: private FLOW_THREADS = $(CHECKS_THREADS)
@@ -167,7 +167,7 @@ idle-power: $(IDLE_POWER)/pass
 # The rotation test, the only run of the testbench in which every lane reads
 # every bank, with a monitor beside it that times each read of the RTL from the
 # lane's address register to its sample register. The table by bank and lane
-# is in build/checks/latency/table.txt. latency-fault holds the SRAM output of
+# is in build/GRADE/checks/latency/table.txt. latency-fault holds the SRAM output of
 # one bank back by a cycle and passes only if the monitor fails on that bank.
 # The crossbar's own assertions fire in that run too, so the simulator's exit
 # status is not used there.
