@@ -114,7 +114,7 @@ bank-timing: $(BANK_TIMING)/pass
 # the sustained pass, and standard-cell power is taken for each at SS.
 IDLE_POWER := $(CHECKS)/idle_power
 IDLE_POWER_LIMIT := 15
-IDLE_POWER_RUN := +test=workload +seed=1 +period_ns=0.941
+IDLE_POWER_RUN := +test=workload +seed=1 +period_ns=$(CLK_PERIOD_NS)
 IDLE_POWER_SCOPE := idle_power_window/bench/dut
 BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_L.sv $(RTL) model/fakeram7_2048x39.sv model/mrc_model_pkg.sv tb/mrc_tb.sv
 WINDOW_FILES = $(SIM_NETLIST)/cells.v model/fakeram7_2048x39.sv $(SIM_NETLIST)/$(BLOCK).v model/mrc_model_pkg.sv \
@@ -200,7 +200,7 @@ latency-fault:
 
 # CLOCK TREE
 # Insertion delay by clock and corner and the spread at the port registers,
-# in build/checks/clock_report.txt. A report for the stages after the tree;
+# in build/GRADE/checks/clock_report.txt. A report for the stages after the tree;
 # it judges nothing.
 clock-report:
 	mkdir -p $(CHECKS)/clock_report
@@ -209,9 +209,22 @@ clock-report:
 	  || { tail -20 $(CHECKS)/clock_report/clock_report.log; exit 1; }
 	head -12 $(CHECKS)/clock_report.txt
 
+# PATH CLASSES
+# The worst setup path to each endpoint at SS, down to PATH_CLASSES_BELOW ps
+# of slack, sorted by cause, in build/GRADE/checks/path_classes_STAGE.txt. A
+# report for reading a trial; it judges nothing.
+PATH_CLASSES_BELOW := 40
+
+path-classes:
+	mkdir -p $(CHECKS)/path_classes
+	$(CHECKS_ENV) CHECK_REPORT=$(CHECKS)/path_classes_$(CHECKS_STAGE).txt PATH_CLASSES_BELOW=$(PATH_CLASSES_BELOW) \
+	  FLOW_THREADS=$(CHECKS_THREADS) $(ROUTER) scripts/path_classes.tcl > $(CHECKS)/path_classes/$(CHECKS_STAGE).log 2>&1 \
+	  || { tail -20 $(CHECKS)/path_classes/$(CHECKS_STAGE).log; exit 1; }
+	head -24 $(CHECKS)/path_classes_$(CHECKS_STAGE).txt
+
 # REPAIR REPORT
 # The hold buffers of each stage by the class of their worst hold path, and
-# the cells left in SLVT by unit and slack, in build/checks/repair_report.
+# the cells left in SLVT by unit and slack, in build/GRADE/checks/repair_report.
 # It judges nothing, but fails where a hold buffer lies on no timed path.
 REPAIR_REPORT := $(CHECKS)/repair_report
 REPAIR_STAGES := tree:cts routing:route eco:final
