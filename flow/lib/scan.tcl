@@ -372,19 +372,11 @@ proc scan::stitch {chains} {
       set previous $inst
     }
     scan::drive_port scan_out\[$c\] $net
-    scan::place_port scan_in\[$c\] [lindex $chain 0]
-    scan::place_port scan_out\[$c\] [lindex $chain end]
     puts "scan: chain $c has [llength $chain] flops"
     incr c
   }
   global_connect
   puts "scan: $lockups lockup latches"
-}
-
-# A scan port moves along the south edge to the foot of its chain's end.
-proc scan::place_port {port inst} {
-  lassign [$inst getLocation] x y
-  place_pin -pin_name $port -layer $::pin_layer_vertical -location [list [flow::um $x] 0] -force_to_die_boundary
 }
 
 # Clock gates that synthesis inferred have their test enable tied off.
