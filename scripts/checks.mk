@@ -212,12 +212,16 @@ clock-report:
 # PATH CLASSES
 # The worst setup path to each endpoint at SS, down to PATH_CLASSES_BELOW ps
 # of slack, sorted by cause, in build/GRADE/checks/path_classes_STAGE.txt. A
-# report for reading a trial; it judges nothing.
+# report for reading a trial; it judges nothing. Given PATH_CLASSES_SIGNOFF,
+# the slack table (sta.tsv) of a sign-off run's func SS session, it sorts
+# sign-off's own slack instead of timing the stage.
 PATH_CLASSES_BELOW := 40
+PATH_CLASSES_SIGNOFF :=
 
 path-classes:
 	mkdir -p $(CHECKS)/path_classes
 	$(CHECKS_ENV) CHECK_REPORT=$(CHECKS)/path_classes_$(CHECKS_STAGE).txt PATH_CLASSES_BELOW=$(PATH_CLASSES_BELOW) \
+	  PATH_CLASSES_SIGNOFF=$(PATH_CLASSES_SIGNOFF) \
 	  FLOW_THREADS=$(CHECKS_THREADS) $(ROUTER) scripts/path_classes.tcl > $(CHECKS)/path_classes/$(CHECKS_STAGE).log 2>&1 \
 	  || { tail -20 $(CHECKS)/path_classes/$(CHECKS_STAGE).log; exit 1; }
 	head -24 $(CHECKS)/path_classes_$(CHECKS_STAGE).txt

@@ -46,46 +46,94 @@ proc endpoint_name {pin} {
   return $cell
 }
 
-# DESIGN
-set corners slow
-flow::read_libraries
-read_db $::env(CHECK_DESIGN)
-if {$::env(CHECK_CLOCKS) eq "propagated"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(CHECK_SDC)
-if {$::env(CHECK_CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
-source $platform/setRC.tcl
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef [format $::env(CHECK_SPEF) SS]
-  set parasitics [format $::env(CHECK_SPEF) SS]
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
+# SIGN-OFF SLACK
+# Given PATH_CLASSES_SIGNOFF, the slack table of a sign-off run's timing
+# session, the worst setup path to each endpoint comes from there instead.
+proc pin_register {pin} {
+  if {[string first / $pin] < 0} {
+    return "port:$pin"
+  }
+  set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  regsub {\$\S*$} $cell {} cell
+  return $cell
 }
 
-# PATHS
-# The worst path to each endpoint, down to PATH_CLASSES_BELOW of slack, in
-# the library time unit (ps).
+proc signoff_members {table below} {
+  set in [open $table]
+  set count 0
+  while {[gets $in line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max"} {
+      continue
+    }
+    lassign $fields - - kind - slack end start
+    set slack [expr {$slack * 1000.0}]
+    if {$slack >= $below} {
+      continue
+    }
+    lappend found [list $slack [pin_register $start] [pin_register $end]]
+    incr count
+  }
+  close $in
+  if {!$count} {
+    error "path classes: no setup slack below $below ps in $table"
+  }
+  return [lsort -real -index 0 $found]
+}
+
+# FLOW SLACK
+# Otherwise the stage's database is timed here. Parasitics come before the
+# constraints, because the port budgets count from the mean clock arrival as
+# the constraints are read.
+proc flow_members {below} {
+  set ::corners slow
+  flow::read_libraries
+  read_db $::env(CHECK_DESIGN)
+  source $::platform/setRC.tcl
+  if {$::env(CHECK_SPEF) ne ""} {
+    set ::parasitics [format $::env(CHECK_SPEF) SS]
+    read_spef $::parasitics
+  } else {
+    estimate_parasitics -placement
+    set ::parasitics "estimated from the placement"
+  }
+  if {$::env(CHECK_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(CHECK_SDC)
+  if {$::env(CHECK_CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
+
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20000 \
+    -endpoint_path_count 1 -slack_max $below]
+  if {![llength $paths]} {
+    error "path classes: no path below $below ps"
+  }
+  return [lmap path $paths {
+    list [get_property $path slack] [endpoint_name [get_property $path startpoint]] \
+      [endpoint_name [get_property $path endpoint]]
+  }]
+}
+
+# REPORT
+# Slack is in the library time unit (ps).
 set below $::env(PATH_CLASSES_BELOW)
-set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20000 \
-  -endpoint_path_count 1 -slack_max $below]
-if {![llength $paths]} {
-  error "path classes: no path below $below ps"
+if {[info exists ::env(PATH_CLASSES_SIGNOFF)] && $::env(PATH_CLASSES_SIGNOFF) ne ""} {
+  set worst [signoff_members $::env(PATH_CLASSES_SIGNOFF) $below]
+  set source "sign-off slack table $::env(PATH_CLASSES_SIGNOFF)"
+} else {
+  set worst [flow_members $below]
+  set source "design $::env(CHECK_DESIGN), clocks $::env(CHECK_CLOCKS), parasitics $::parasitics"
 }
 
 set out [open $::env(CHECK_REPORT) w]
 puts $out "Worst path to each endpoint at SS below $below ps of setup slack, by class"
-puts $out "design $::env(CHECK_DESIGN), clocks $::env(CHECK_CLOCKS), parasitics $parasitics, grade $::env(MRC_GRADE)"
+puts $out "$source, grade $::env(MRC_GRADE)"
 puts $out ""
-foreach path $paths {
-  set slack [get_property $path slack]
-  set start [endpoint_name [get_property $path startpoint]]
-  set end [endpoint_name [get_property $path endpoint]]
-  set class [path_class $start $end]
-  lappend members($class) [list $slack $start $end]
+foreach member $worst {
+  lassign $member slack start end
+  lappend members([path_class $start $end]) $member
 }
 
 puts $out [format "%-18s %9s %9s %9s  %s" class endpoints negative worst_ps "worst path"]
@@ -110,4 +158,4 @@ foreach entry [lsort -real -index 1 $order] {
   }
 }
 close $out
-puts "path classes: [llength $paths] endpoints below $below ps in $::env(CHECK_REPORT)"
+puts "path classes: [llength $worst] endpoints below $below ps in $::env(CHECK_REPORT)"
