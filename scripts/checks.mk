@@ -18,7 +18,7 @@ CHECKS_SDC := constraints/mrc_func.sdc
 CHECKS_ENV = CHECK_DESIGN=$(CHECKS_DESIGN) CHECK_CLOCKS=$(CHECKS_CLOCKS) CHECK_SDC=$(CHECKS_SDC) \
   CHECK_SPEF='$(CHECKS_SPEF)'
 
-.PHONY: checks scan-shift xcheck bank-timing idle-power clock-report repair-report path-classes
+.PHONY: checks scan-shift xcheck bank-timing idle-power clock-report repair-report path-classes spare-reach
 
 checks: scan-shift xcheck bank-timing idle-power latency
 
@@ -106,6 +106,31 @@ $(BANK_TIMING)/pass: scripts/bank_timing.tcl FORCE
 	touch $@
 
 bank-timing: $(BANK_TIMING)/pass
+
+# SPARE REACH
+# The reach of a metal-only fix at SS, from legs of the routed layout: the
+# delay of nets driven by an x1 spare master against their routed length,
+# fitted and solved for a twentieth of the period. It needs wires and
+# extracted parasitics, so it reads the final stage and its SPEF unless
+# CHECKS_STAGE and CHECKS_SPEF say otherwise. The fit, the reach and the
+# nets are in build/GRADE/checks/spare_reach.txt and spare_reach/nets.txt.
+# It fails with fewer than SPARE_REACH_NETS nets around the reach, a
+# standard error of the reach over SPARE_REACH_ERROR percent, or less than
+# SPARE_REACH_R2 of the delay's variance explained by length.
+SPARE_REACH := $(CHECKS)/spare_reach
+SPARE_REACH_NETS := 100
+SPARE_REACH_ERROR := 10
+SPARE_REACH_R2 := 0.2
+
+spare-reach: CHECKS_STAGE = final
+spare-reach: private FLOW_THREADS = $(CHECKS_THREADS)
+spare-reach:
+	mkdir -p $(SPARE_REACH)
+	$(CHECKS_ENV) CHECK_SPEF='$(or $(CHECKS_SPEF),$(BUILD)/$(CHECKS_STAGE)/$(BLOCK).spef)' \
+	  CHECK_REPORT=$(CHECKS)/spare_reach.txt CHECK_RESULTS=$(SPARE_REACH) SPARE_REACH_NETS=$(SPARE_REACH_NETS) \
+	  SPARE_REACH_ERROR=$(SPARE_REACH_ERROR) SPARE_REACH_R2=$(SPARE_REACH_R2) \
+	  $(ROUTER) scripts/spare_reach.tcl > $(SPARE_REACH)/spare_reach.log 2>&1; status=$$?; \
+	  grep "^FAIL\|^reach\|^drivers\|^fit\|^  delay\|^spare reach\|^Error" $(SPARE_REACH)/spare_reach.log; exit $$status
 
 # IDLE POWER
 # The workload runs on the RTL for its window figures and BENCH PASS. The
