@@ -109,14 +109,17 @@ bank-timing: $(BANK_TIMING)/pass
 
 # SPARE REACH
 # The reach of a metal-only fix at SS, from legs of the routed layout: the
-# delay of nets driven by an x1 spare master against their routed length,
-# fitted and solved for a twentieth of the period. It needs wires and
-# extracted parasitics, so it reads the final stage and its SPEF unless
-# CHECKS_STAGE and CHECKS_SPEF say otherwise. The fit, the reach and the
-# nets are in build/GRADE/checks/spare_reach.txt and spare_reach/nets.txt.
-# It fails with fewer than SPARE_REACH_NETS nets around the reach, a
-# standard error of the reach over SPARE_REACH_ERROR percent, or less than
-# SPARE_REACH_R2 of the delay's variance explained by length.
+# delay of single-load nets driven by an x1 spare master, or by any driver
+# swapped to one for the run, against their routed length. The fit gives
+# each master its own delay at no wire and solves the shared rise with
+# length for a twentieth of the period. It needs wires and extracted
+# parasitics, so it reads the final stage and its SPEF unless CHECKS_STAGE
+# and CHECKS_SPEF say otherwise. The fit, the reach and the nets are in
+# build/GRADE/checks/spare_reach.txt and spare_reach/nets.txt. It fails with
+# fewer than SPARE_REACH_NETS nets of half the reach or more, fitted lengths
+# short of 1.5 times the reach, a standard error of the reach over
+# SPARE_REACH_ERROR percent, less than SPARE_REACH_R2 of the delay's
+# variance explained, or a quarter of the fitted lengths off the curve.
 SPARE_REACH := $(CHECKS)/spare_reach
 SPARE_REACH_NETS := 100
 SPARE_REACH_ERROR := 10
@@ -130,7 +133,7 @@ spare-reach:
 	  CHECK_REPORT=$(CHECKS)/spare_reach.txt CHECK_RESULTS=$(SPARE_REACH) SPARE_REACH_NETS=$(SPARE_REACH_NETS) \
 	  SPARE_REACH_ERROR=$(SPARE_REACH_ERROR) SPARE_REACH_R2=$(SPARE_REACH_R2) \
 	  $(ROUTER) scripts/spare_reach.tcl > $(SPARE_REACH)/spare_reach.log 2>&1; status=$$?; \
-	  grep "^FAIL\|^reach\|^drivers\|^fit\|^  delay\|^spare reach\|^Error" $(SPARE_REACH)/spare_reach.log; exit $$status
+	  grep "^FAIL\|^reach\|^measured\|^fit\|^  delay\|^  a,\|^spare reach\|^Error" $(SPARE_REACH)/spare_reach.log; exit $$status
 
 # IDLE POWER
 # The workload runs on the RTL for its window figures and BENCH PASS. The

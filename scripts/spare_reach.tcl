@@ -22,6 +22,8 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
 }
 
 # A detour adds two legs and may take a tenth of the core clock's period.
+# The spare's own delay at no wire is the fix's logic, needed at any
+# distance, so only the rise of a leg's delay with its length counts.
 set period [get_property [get_clocks clk] period]
 set budget [expr {$period / 20.0}]
 
@@ -94,6 +96,58 @@ foreach net [[flow::block] getNets] {
     [flow::um [$wire getLength]]]
 }
 
+# NORMALISATION
+# Few nets of the x1 masters run as long as the reach. Every driver that has
+# an equivalent among them is swapped to it in this session, and the timer
+# recomputes its arc on the extracted wire of the layout.
+set leg_cells {}
+foreach leg $legs {
+  dict set leg_cells $leg [get_lib_cells */$leg]
+}
+set equivalents {}
+set chosen {}
+set native 0
+set normalised 0
+foreach candidate $candidates {
+  lassign $candidate driver_pin load_pin master length
+  if {![dict exists $equivalents $master]} {
+    set match ""
+    if {$master in $legs} {
+      set match $master
+    } else {
+      set cell [get_lib_cells */$master]
+      dict for {leg leg_cell} $leg_cells {
+        if {[sta::equiv_cells $cell $leg_cell]} {
+          set match $leg
+          break
+        }
+      }
+    }
+    dict set equivalents $master $match
+  }
+  set leg [dict get $equivalents $master]
+  if {$leg eq ""} continue
+  if {$leg eq $master} {
+    lappend chosen [list $driver_pin $load_pin $leg $length native]
+    incr native
+  } else {
+    replace_cell [get_cells -of_objects [get_pins $driver_pin]] [dict get $leg_cells $leg]
+    lappend chosen [list $driver_pin $load_pin $leg $length $master]
+    incr normalised
+  }
+}
+
+# A swap must leave the extracted parasitics in place.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) partially unannotated} $annotation -> partial] || $partial} {
+  error "spare reach: the driver swaps left nets partly annotated"
+}
+foreach line [split $annotation \n] {
+  if {[regexp {^\s+(\S+/\S+)\s*$} $line -> pin] && [lsearch -exact -index 0 $chosen $pin] >= 0} {
+    error "spare reach: the swapped driver $pin lost its parasitics"
+  }
+}
+
 # MEASURE
 # The driver's worst arc into each output edge with its extracted load, plus
 # the wire delay to the load for the same edge, in ps.
@@ -113,105 +167,161 @@ proc edge_delays {edges} {
   return [list $rise $fall]
 }
 
-proc measure {chosen} {
-  set nets {}
-  foreach candidate $chosen {
-    lassign $candidate driver_pin load_pin master length
-    set driver [get_pins -quiet $driver_pin]
-    set load [get_pins -quiet $load_pin]
-    if {![llength $driver] || ![llength $load]} continue
-    lassign [edge_delays [get_timing_edges -to $driver]] arc_rise arc_fall
-    lassign [edge_delays [get_timing_edges -from $driver -to $load]] wire_rise wire_fall
-    if {$arc_rise == 0 || $arc_fall == 0} continue
-    lappend nets [list $length [expr {max($arc_rise + $wire_rise, $arc_fall + $wire_fall)}] $master $driver_pin]
+set nets {}
+set measured_native 0
+set measured_normalised 0
+foreach candidate $chosen {
+  lassign $candidate driver_pin load_pin leg length origin
+  set driver [get_pins -quiet $driver_pin]
+  set load [get_pins -quiet $load_pin]
+  if {![llength $driver] || ![llength $load]} continue
+  lassign [edge_delays [get_timing_edges -to $driver]] arc_rise arc_fall
+  lassign [edge_delays [get_timing_edges -from $driver -to $load]] wire_rise wire_fall
+  if {$arc_rise == 0 || $arc_fall == 0} continue
+  lappend nets [list $length [expr {max($arc_rise + $wire_rise, $arc_fall + $wire_fall)}] $leg $origin $driver_pin]
+  if {$origin eq "native"} {
+    incr measured_native
+  } else {
+    incr measured_normalised
   }
-  return $nets
 }
 
 # FIT
-# Least squares of delay = a + b*L + c*L^2 over the nets from low to high,
-# with the standard error of the fitted delay at any length.
+# Least squares of delay = a + b*L + c*L^2 over the nets from low to high um.
+# Each master takes its own a, because the AO22 and XOR2 legs start some
+# 25 ps above the inverter's and nearly every leg past 20 um is an
+# inverter's, so one pooled a would flatten the rise. The rise b*L + c*L^2
+# is shared.
 proc fit {nets low high} {
-  set sums [lrepeat 5 0.0]
-  set moments [lrepeat 3 0.0]
-  set count 0
+  set inside [lmap net $nets {
+    if {[lindex $net 0] < $low || [lindex $net 0] > $high} continue
+    set net
+  }]
+  set masters [lsort -unique [lmap net $inside { lindex $net 2 }]]
+  set size [expr {[llength $masters] + 2}]
+  set normal [lrepeat $size [lrepeat $size 0.0]]
+  set moments [lrepeat $size 0.0]
   set total 0.0
   set squares 0.0
-  foreach net $nets {
-    lassign $net length delay
-    if {$length < $low || $length > $high} continue
-    incr count
-    for {set k 0} {$k < 5} {incr k} {
-      lset sums $k [expr {[lindex $sums $k] + $length ** $k}]
-    }
-    for {set k 0} {$k < 3} {incr k} {
-      lset moments $k [expr {[lindex $moments $k] + $delay * $length ** $k}]
+  foreach net $inside {
+    lassign $net length delay master
+    set row [lrepeat $size 0.0]
+    lset row [lsearch -exact $masters $master] 1.0
+    lset row end-1 $length
+    lset row end [expr {$length * $length}]
+    for {set i 0} {$i < $size} {incr i} {
+      set x [lindex $row $i]
+      if {$x == 0} continue
+      lset moments $i [expr {[lindex $moments $i] + $x * $delay}]
+      for {set j 0} {$j < $size} {incr j} {
+        lset normal $i $j [expr {[lindex $normal $i $j] + $x * [lindex $row $j]}]
+      }
     }
     set total [expr {$total + $delay}]
     set squares [expr {$squares + $delay * $delay}]
   }
-  if {$count < 4} {
+  set count [llength $inside]
+  if {$count <= $size} {
     return [dict create count $count]
-  }
-  set normal {}
-  for {set row 0} {$row < 3} {incr row} {
-    lappend normal [lrange $sums $row [expr {$row + 2}]]
   }
   set inverse [invert $normal]
   if {$inverse eq ""} {
     return [dict create count $count]
   }
-  set coefficients {}
-  foreach row $inverse {
-    lappend coefficients [expr {[lindex $row 0] * [lindex $moments 0] + [lindex $row 1] * [lindex $moments 1]
-      + [lindex $row 2] * [lindex $moments 2]}]
+  set coefficients [lmap row $inverse {
+    set sum 0.0
+    foreach x $row moment $moments {
+      set sum [expr {$sum + $x * $moment}]
+    }
+    set sum
+  }]
+  set own {}
+  foreach master $masters a [lrange $coefficients 0 end-2] {
+    dict set own $master $a
   }
-  lassign $coefficients a b c
+  set b [lindex $coefficients end-1]
+  set c [lindex $coefficients end]
+  # The spread of the delay grows with length, so the standard errors are
+  # taken from each net's own residual, not from the pooled variance.
   set residual 0.0
-  foreach net $nets {
-    lassign $net length delay
-    if {$length < $low || $length > $high} continue
-    set residual [expr {$residual + ($delay - $a - $b * $length - $c * $length ** 2) ** 2}]
+  set own_spread [lrepeat [llength $masters] 0.0]
+  set rise_spread {{0.0 0.0} {0.0 0.0}}
+  foreach net $inside {
+    lassign $net length delay master
+    set error [expr {$delay - [dict get $own $master] - $b * $length - $c * $length ** 2}]
+    set residual [expr {$residual + $error ** 2}]
+    set index [lsearch -exact $masters $master]
+    set weights [lmap row $inverse {
+      expr {[lindex $row $index] + [lindex $row end-1] * $length + [lindex $row end] * $length ** 2}
+    }]
+    for {set k 0} {$k < [llength $masters]} {incr k} {
+      lset own_spread $k [expr {[lindex $own_spread $k] + ($error * [lindex $weights $k]) ** 2}]
+    }
+    foreach i {0 1} {
+      foreach j {0 1} {
+        lset rise_spread $i $j [expr {[lindex $rise_spread $i $j]
+          + $error ** 2 * [lindex $weights end-[expr {1 - $i}]] * [lindex $weights end-[expr {1 - $j}]]}]
+      }
+    }
   }
   set spread [expr {$squares - $total * $total / $count}]
-  set variance [expr {$residual / ($count - 3)}]
-  return [dict create count $count a $a b $b c $c rms [expr {sqrt($variance)}] \
-    r2 [expr {$spread > 0 ? 1.0 - $residual / $spread : 0.0}] variance $variance inverse $inverse]
+  set errors {}
+  foreach master $masters value $own_spread {
+    dict set errors $master [expr {sqrt($value)}]
+  }
+  return [dict create count $count own $own own_error $errors b $b c $c \
+    rms [expr {sqrt($residual / ($count - $size))}] r2 [expr {$spread > 0 ? 1.0 - $residual / $spread : 0.0}] \
+    rise_covariance $rise_spread]
 }
 
+# Gauss-Jordan with partial pivoting, or nothing for a singular matrix.
 proc invert {matrix} {
-  lassign $matrix row0 row1 row2
-  lassign $row0 m00 m01 m02
-  lassign $row1 m10 m11 m12
-  lassign $row2 m20 m21 m22
-  set det [expr {$m00 * ($m11 * $m22 - $m12 * $m21) - $m01 * ($m10 * $m22 - $m12 * $m20)
-    + $m02 * ($m10 * $m21 - $m11 * $m20)}]
-  if {$det == 0} {
-    return ""
+  set size [llength $matrix]
+  set rows {}
+  for {set i 0} {$i < $size} {incr i} {
+    set unit [lrepeat $size 0.0]
+    lset unit $i 1.0
+    lappend rows [concat [lindex $matrix $i] $unit]
   }
-  return [list \
-    [list [expr {($m11 * $m22 - $m12 * $m21) / $det}] [expr {($m02 * $m21 - $m01 * $m22) / $det}] \
-      [expr {($m01 * $m12 - $m02 * $m11) / $det}]] \
-    [list [expr {($m12 * $m20 - $m10 * $m22) / $det}] [expr {($m00 * $m22 - $m02 * $m20) / $det}] \
-      [expr {($m02 * $m10 - $m00 * $m12) / $det}]] \
-    [list [expr {($m10 * $m21 - $m11 * $m20) / $det}] [expr {($m01 * $m20 - $m00 * $m21) / $det}] \
-      [expr {($m00 * $m11 - $m01 * $m10) / $det}]]]
+  for {set column 0} {$column < $size} {incr column} {
+    set pivot $column
+    for {set i $column} {$i < $size} {incr i} {
+      if {abs([lindex $rows $i $column]) > abs([lindex $rows $pivot $column])} {
+        set pivot $i
+      }
+    }
+    if {abs([lindex $rows $pivot $column]) < 1e-12} {
+      return ""
+    }
+    set swap [lindex $rows $pivot]
+    lset rows $pivot [lindex $rows $column]
+    lset rows $column [lmap x $swap { expr {$x / [lindex $swap $column]} }]
+    set unit [lindex $rows $column]
+    for {set i 0} {$i < $size} {incr i} {
+      if {$i == $column} continue
+      set factor [lindex $rows $i $column]
+      if {$factor == 0} continue
+      lset rows $i [lmap x [lindex $rows $i] y $unit { expr {$x - $factor * $y} }]
+    }
+  }
+  return [lmap row $rows { lrange $row $size end }]
 }
 
-# The shortest length at which the fitted delay rises through the budget,
-# with its standard error, or nothing.
+# The shortest length at which the rise b*L + c*L^2 reaches the budget, with
+# its standard error, or nothing.
 proc solve {result budget} {
-  if {![dict exists $result a]} {
+  if {![dict exists $result b]} {
     return ""
   }
-  dict with result {}
+  set b [dict get $result b]
+  set c [dict get $result c]
   set lengths {}
   if {abs($c) < 1e-12} {
     if {$b > 0} {
-      lappend lengths [expr {($budget - $a) / $b}]
+      lappend lengths [expr {$budget / $b}]
     }
   } else {
-    set discriminant [expr {$b * $b - 4.0 * $c * ($a - $budget)}]
+    set discriminant [expr {$b * $b + 4.0 * $c * $budget}]
     if {$discriminant >= 0} {
       foreach sign {-1 1} {
         lappend lengths [expr {(-$b + $sign * sqrt($discriminant)) / (2.0 * $c)}]
@@ -227,74 +337,33 @@ proc solve {result budget} {
   if {$best eq ""} {
     return ""
   }
-  set gradient [list 1.0 $best [expr {$best * $best}]]
+  set gradient [list $best [expr {$best * $best}]]
   set spread 0.0
-  for {set row 0} {$row < 3} {incr row} {
-    for {set column 0} {$column < 3} {incr column} {
-      set spread [expr {$spread + [lindex $gradient $row] * [lindex $inverse $row $column]
+  foreach row {0 1} {
+    foreach column {0 1} {
+      set spread [expr {$spread + [lindex $gradient $row] * [lindex [dict get $result rise_covariance] $row $column]
         * [lindex $gradient $column]}]
     }
   }
-  set error [expr {sqrt($variance * $spread) / ($b + 2.0 * $c * $best)}]
+  set error [expr {sqrt($spread) / ($b + 2.0 * $c * $best)}]
   return [list $best $error]
 }
 
 # REACH
-# A first fit over every length finds the region, and the reach comes from a
-# second fit over half to twice the first estimate.
-proc derive {nets budget} {
-  set first [fit $nets 0 1e9]
-  set estimate [solve $first $budget]
-  if {$estimate eq ""} {
-    return [dict create first $first estimate "" low 0 high 1e9 result $first reach ""]
-  }
-  set low [expr {floor([lindex $estimate 0] / 2.0)}]
-  set high [expr {ceil([lindex $estimate 0] * 2.0)}]
-  set result [fit $nets $low $high]
-  return [dict create first $first estimate $estimate low $low high $high result $result \
-    reach [solve $result $budget]]
-}
-
-# Nets driven by the spares' own masters come first. Where too few of them
-# lie around the reach, every driver that has an equivalent among those
-# masters is swapped to it, and the timer recomputes its arc on the
-# extracted wire.
-set fewest $::env(SPARE_REACH_NETS)
-set drivers "x1 spare masters"
-set normalised 0
-set chosen [lsearch -all -inline -index 2 -regexp $candidates "^([join $legs |])\$"]
-set nets [measure $chosen]
-set derived [derive $nets $budget]
-if {[dict get $derived result count] < $fewest} {
-  set drivers "every driver, normalised to the x1 spare masters"
-  set chosen {}
-  foreach candidate $candidates {
-    lassign $candidate driver_pin load_pin master
-    set cell [get_lib_cells */$master]
-    foreach leg $legs {
-      set leg_cell [get_lib_cells */$leg]
-      if {$master eq $leg} {
-        lappend chosen $candidate
-        break
-      }
-      if {[sta::equiv_cells $cell $leg_cell]} {
-        replace_cell [get_cells -of_objects [get_pins $driver_pin]] $leg_cell
-        lappend chosen [lreplace $candidate 2 2 $leg]
-        incr normalised
-        break
-      }
-    }
-  }
-  set nets [measure $chosen]
-  set derived [derive $nets $budget]
-}
-foreach key {first estimate low high result reach} {
-  set $key [dict get $derived $key]
-}
+# A first fit over every length finds the region. The reach comes from a
+# second fit from no wire to twice the first estimate, so the short nets pin
+# each master's a and the curve runs well past the reach.
+set first [fit $nets 0 1e9]
+set estimate [solve $first $budget]
+set low 0
+set high [expr {$estimate eq "" ? 1e9 : ceil(2.0 * [lindex $estimate 0])}]
+set result [fit $nets $low $high]
+set reach [solve $result $budget]
 
 # JUDGEMENT
-proc residual {result length delay} {
-  return [expr {$delay - [dict get $result a] - [dict get $result b] * $length
+proc residual {result net} {
+  lassign $net length delay master
+  return [expr {$delay - [dict get $result own $master] - [dict get $result b] * $length
     - [dict get $result c] * $length ** 2}]
 }
 
@@ -302,52 +371,64 @@ proc mean {values} {
   return [expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}]
 }
 
-set faults {}
-set count [dict get $result count]
-if {$count < $fewest} {
-  lappend faults "$count nets from $low to $high um, fewer than $fewest"
+set fitted {}
+if {[dict exists $result b]} {
+  foreach net $nets {
+    if {[lindex $net 0] >= $low && [lindex $net 0] <= $high} {
+      lappend fitted [linsert $net 2 [residual $result $net]]
+    }
+  }
 }
-if {$reach eq ""} {
+set longest [tcl::mathfunc::max 0.0 {*}[lmap net $fitted { lindex $net 0 }]]
+
+set faults {}
+set fewest $::env(SPARE_REACH_NETS)
+if {![dict exists $result b]} {
+  lappend faults "no fit from $low to $high um"
+} elseif {$reach eq ""} {
   lappend faults "the fit from $low to $high um does not rise through $budget ps"
 } else {
   lassign $reach reach_length reach_error
-  if {$reach_length < $low || $reach_length > $high} {
-    lappend faults [format "the reach of %.1f um lies outside the fitted lengths, %g to %g um" \
-      $reach_length $low $high]
+  set far [llength [lmap net $fitted {
+    if {[lindex $net 0] < $reach_length / 2.0} continue
+    set net
+  }]]
+  if {$far < $fewest} {
+    lappend faults [format "%d nets of %.1f um or more, fewer than %d" $far [expr {$reach_length / 2.0}] $fewest]
+  }
+  if {$longest < 1.5 * $reach_length} {
+    lappend faults [format "the reach of %.1f um is not covered to 1.5 times by the fitted lengths, up to %.1f um" \
+      $reach_length $longest]
   }
   if {$reach_error > $::env(SPARE_REACH_ERROR) / 100.0 * $reach_length} {
     lappend faults [format "the reach's standard error of %.2f um is over %s%% of the reach" \
       $reach_error $::env(SPARE_REACH_ERROR)]
   }
 }
-if {![dict exists $result a]} {
-  lappend faults "no fit from $low to $high um"
-} elseif {[dict get $result r2] < $::env(SPARE_REACH_R2)} {
-  lappend faults [format "length explains %.2f of the delay's variance, less than %s" \
+if {[dict exists $result b] && [dict get $result r2] < $::env(SPARE_REACH_R2)} {
+  lappend faults [format "the fit explains %.2f of the delay's variance, less than %s" \
     [dict get $result r2] $::env(SPARE_REACH_R2)]
 }
 
 # A curve that misses the trend leaves a quarter of the window off by more
-# than three standard errors of its mean.
+# than three standard errors of its mean, each from the quarter's own spread.
 set quarters {}
-set fitted {}
-if {[dict exists $result a]} {
-  foreach net $nets {
-    lassign $net length delay master
-    if {$length >= $low && $length <= $high} {
-      lappend fitted [list $length [residual $result $length $delay] $master]
-    }
-  }
+if {[llength $fitted]} {
   set step [expr {($high - $low) / 4.0}]
   for {set quarter 0} {$quarter < 4} {incr quarter} {
     set from [expr {$low + $quarter * $step}]
     set to [expr {$quarter == 3 ? $high + 1e-6 : $from + $step}]
     set residuals [lmap net $fitted {
       if {[lindex $net 0] < $from || [lindex $net 0] >= $to} continue
-      lindex $net 1
+      lindex $net 2
     }]
     set members [llength $residuals]
-    set limit [expr {$members ? 3.0 * [dict get $result rms] / sqrt($members) : 0.0}]
+    set limit 0.0
+    if {$members > 1} {
+      set average [mean $residuals]
+      set squares [tcl::mathop::+ 0.0 {*}[lmap value $residuals { expr {($value - $average) ** 2} }]]
+      set limit [expr {3.0 * sqrt($squares / ($members - 1)) / sqrt($members)}]
+    }
     lappend quarters [list $from [expr {min($to, $high)}] $members [mean $residuals] $limit]
     if {$members >= 10 && abs([mean $residuals]) > $limit} {
       lappend faults [format "nets of %.1f to %.1f um sit %.1f ps off the fit" $from $to [mean $residuals]]
@@ -356,34 +437,31 @@ if {[dict exists $result a]} {
 }
 
 # REPORT
-proc curve {result} {
-  set b [dict get $result b]
-  set c [dict get $result c]
-  return [format "%.2f %s %.4f L %s %.6f L^2" [dict get $result a] [expr {$b < 0 ? "-" : "+"}] [expr {abs($b)}] \
-    [expr {$c < 0 ? "-" : "+"}] [expr {abs($c)}]]
-}
-
 set out [open $::env(CHECK_REPORT) w]
 puts $out "Reach of a spare leg at SS from the routed wires"
 puts $out "design $design, parasitics $parasitics, clocks $::env(CHECK_CLOCKS)"
-puts $out [format "grade %s, period %.1f ps, detour budget %.2f ps, %.2f ps a leg" \
+puts $out [format "grade %s, period %.1f ps, detour budget %.2f ps, %.2f ps of rise a leg" \
   $::env(MRC_GRADE) $period [expr {$period / 10.0}] $budget]
-puts $out "drivers: $drivers ([join $legs {, }]), $normalised swapped"
-puts $out "routed nets of one driver and one cell load: [llength $candidates], [llength $nets] of them with such a driver"
+puts $out "routed nets of one driver and one cell load: [llength $candidates]"
+puts $out "measured legs: $measured_native native x1, $measured_normalised normalised to x1"
 if {$unrouted} {
   puts $out "nets of one driver and one cell load without wires: $unrouted"
 }
 puts $out ""
-if {[dict exists $first a]} {
-  puts $out [format "first fit, every length: %d nets, delay = %s ps, reach %s" [dict get $first count] \
-    [curve $first] [expr {$estimate eq "" ? "none" : [format "%.1f um" [lindex $estimate 0]]}]]
+if {[dict exists $first b]} {
+  puts $out [format "first fit, every length: %d nets, rise %.4f L %+.6f L^2 ps, reach %s" [dict get $first count] \
+    [dict get $first b] [dict get $first c] [expr {$estimate eq "" ? "none" : [format "%.1f um" [lindex $estimate 0]]}]]
 }
 if {[llength $fitted]} {
-  set inside [lsort -real [lmap net $fitted { lindex $net 0 }]]
-  puts $out [format "fit from %g to %g um: %d nets of %.1f to %.1f um" $low $high $count \
-    [lindex $inside 0] [lindex $inside end]]
-  puts $out [format "  delay = %s ps, rms residual %.1f ps, R2 %.3f" [curve $result] [dict get $result rms] \
-    [dict get $result r2]]
+  set inside_native [llength [lsearch -all -index 4 $fitted native]]
+  puts $out [format "fit from %g to %g um: %d nets of %.1f to %.1f um, %d native, %d normalised" $low $high \
+    [llength $fitted] [tcl::mathfunc::min {*}[lmap net $fitted { lindex $net 0 }]] $longest $inside_native \
+    [expr {[llength $fitted] - $inside_native}]]
+  puts $out [format "  delay = a + %.4f L %+.6f L^2 ps, rms residual %.1f ps, R2 %.3f" [dict get $result b] \
+    [dict get $result c] [dict get $result rms] [dict get $result r2]]
+  set own [dict values [dict get $result own]]
+  puts $out [format "  a, the cell's own delay left to the fix's logic, %.1f to %.1f ps by master" \
+    [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
 }
 if {$reach ne ""} {
   puts $out [format "reach %.1f um as the wire runs (standard error %.2f um)" {*}$reach]
@@ -394,17 +472,22 @@ foreach quarter $quarters {
   puts $out [format "%6.1f to %6.1f %6d %12.2f %12.2f" {*}$quarter]
 }
 
-# The grid takes the pooled fit. A weaker driver's offset shows how far its
-# own legs run from it.
-puts $out ""
-puts $out [format "%-22s %6s %12s" driver nets "residual ps"]
-foreach leg $legs {
-  set residuals [lmap net $fitted {
-    if {[lindex $net 2] ne $leg} continue
-    lindex $net 1
-  }]
-  if {[llength $residuals]} {
-    puts $out [format "%-22s %6d %12.2f" $leg [llength $residuals] [mean $residuals]]
+# Each master's own delay, and how far the swapped drivers sit from the
+# native ones on the shared rise.
+if {[llength $fitted]} {
+  puts $out ""
+  puts $out [format "%-22s %6s %8s %8s %10s %12s" driver nets a_ps error longest_um normalised_ps]
+  foreach leg $legs {
+    set members [lsearch -all -inline -index 3 $fitted $leg]
+    if {![llength $members]} continue
+    set swapped [lmap net $members {
+      if {[lindex $net 4] eq "native"} continue
+      lindex $net 2
+    }]
+    puts $out [format "%-22s %6d %8.2f %8.2f %10.1f %12s" $leg [llength $members] [dict get $result own $leg] \
+      [dict get $result own_error $leg] \
+      [tcl::mathfunc::max {*}[lmap net $members { lindex $net 0 }]] \
+      [if {[llength $swapped]} { format %.2f [mean $swapped] } else { list - }]]
   }
 }
 puts $out ""
@@ -415,9 +498,9 @@ puts $out [expr {[llength $faults] ? "spare reach: FAIL" : "spare reach: PASS"}]
 close $out
 
 set table [open [file join $::env(CHECK_RESULTS) nets.txt] w]
-puts $table "length_um delay_ps driver_master driver_pin"
+puts $table "length_um delay_ps driver_master origin driver_pin"
 foreach net [lsort -real -index 0 $nets] {
-  puts $table [format "%.3f %.2f %s %s" {*}$net]
+  puts $table [format "%.3f %.2f %s %s %s" {*}$net]
 }
 close $table
 
