@@ -4,6 +4,10 @@ namespace eval spare {}
 # The grid spans the registers as global placement left them. Each node
 # takes one set: a tie cell and one cell of each type in a row, the inputs on
 # the tie and the outputs open.
+# The nodes sit on every other corner of a mesh of at most the pitch, in a
+# checkerboard. Every point of a mesh cell then lies within the pitch of one
+# of its two node corners, as the wire runs, with half the sets of one node
+# per cell.
 proc spare::registers {} {
   set found {}
   foreach inst [[flow::block] getInsts] {
@@ -47,10 +51,10 @@ proc spare::insert {} {
     incr width [[$db findMaster $master] getWidth]
   }
   set count 0
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {round($x0 + ($column + 0.5) * $step_x - $width / 2)}]
-      set y [expr {round($y0 + ($row + 0.5) * $step_y)}]
+  for {set row 0} {$row <= $rows} {incr row} {
+    for {set column [expr {$row % 2}]} {$column <= $columns} {incr column 2} {
+      set x [expr {round($x0 + $column * $step_x - $width / 2)}]
+      set y [expr {round($y0 + $row * $step_y)}]
       set name ${::spare_prefix}${column}_$row
       set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_master] ${name}_tie]
       set low [odb::dbNet_create $block ${name}_low]
@@ -74,8 +78,8 @@ proc spare::insert {} {
     }
   }
   global_connect
-  puts "spare: $columns x $rows sets at [flow::um [expr {round($step_x)}]] x [flow::um [expr {round($step_y)}]] um,\
-    $count cells"
+  puts "spare: [expr {$count / ([dict size $::spare_types] + 1)}] sets on a checkerboard of $columns x $rows cells\
+    of [flow::um [expr {round($step_x)}]] x [flow::um [expr {round($step_y)}]] um, $count cells"
 }
 
 # HOLD
