@@ -89,5 +89,8 @@ set spare_types {
   xor2  XOR2x1_ASAP7_75t_R
   flop  SDFHx1_ASAP7_75t_R
 }
-set spare_reach 48                   ;# um, register to spare as the wire runs
-set spare_pitch 43                   ;# um, the reach less a set's width and the legalizer's moves
+
+# Each grade's reach is the length at which make spare-reach finds a leg's
+# delay risen by a twentieth of the period on that grade's routed layout.
+set spare_reach [dict get {mrc 31.9 mrc_fast 30.2} $::env(MRC_GRADE)]   ;# um, register to spare as the wire runs
+set spare_pitch [expr {floor($spare_reach - 4.6 - 0.4)}]                ;# um, less a set's width and the legalizer's moves
