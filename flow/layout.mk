@@ -5,7 +5,7 @@
 FLOORPLAN := $(BUILD)/floorplan
 FLOORPLAN_DB := $(FLOORPLAN)/$(BLOCK).odb
 FLOORPLAN_SCRIPTS := flow/lib/flow.tcl flow/lib/scan.tcl flow/mrc/setup.tcl flow/mrc/floorplan.tcl \
-  flow/mrc/grid.tcl flow/mrc/pins.tcl $(wildcard $(FLOW_HOOKS)/floorplan.tcl)
+  flow/mrc/grid.tcl flow/mrc/pins.tcl flow/mrc/pin_positions.tcl $(wildcard $(FLOW_HOOKS)/floorplan.tcl)
 
 $(FLOORPLAN)/inputs.stamp: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) \
@@ -27,6 +27,7 @@ PLACE_DEF := $(PLACE)/$(BLOCK).def
 PLACE_NETLIST := $(PLACE)/$(BLOCK).v
 PLACE_LOGS := $(FLOORPLAN)/floorplan.log $(PLACE)/place.log
 PLACE_SCRIPTS := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spare.tcl flow/mrc/setup.tcl flow/mrc/place.tcl \
+  flow/mrc/pin_positions.tcl \
   $(wildcard $(FLOW_HOOKS)/place.tcl)
 
 $(PLACE)/inputs.stamp: $(FLOORPLAN_DB) FORCE

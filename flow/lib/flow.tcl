@@ -55,6 +55,15 @@ proc flow::hook {name} {
   }
 }
 
+# PINS
+# A place is a layer, the pin's centre, its width and height in um, and its
+# placement status.
+proc flow::place_pin {name place} {
+  lassign $place layer x y width height status
+  set placed [expr {$status eq "PLACED" ? "-placed_status" : ""}]
+  ::place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] {*}$placed
+}
+
 # QUERIES
 proc flow::block {} {
   return [ord::get_db_block]

@@ -372,11 +372,21 @@ proc scan::stitch {chains} {
       set previous $inst
     }
     scan::drive_port scan_out\[$c\] $net
+    scan::place_port scan_in\[$c\]
+    scan::place_port scan_out\[$c\]
     puts "scan: chain $c has [llength $chain] flops"
     incr c
   }
   global_connect
   puts "scan: $lockups lockup latches"
+}
+
+# A scan port takes its place after stitching from the pin list.
+proc scan::place_port {port} {
+  if {![dict exists $::scan_port_places $port]} {
+    error "scan: no place after stitching for $port"
+  }
+  flow::place_pin $port [dict get $::scan_port_places $port]
 }
 
 # Clock gates that synthesis inferred have their test enable tied off.

@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density -pad_left $place_padding
 flow::save global
 
 # SCAN CHAINS
+source $here/pin_positions.tcl
 scan::insert
 scan::buffer_tree scan_en $scan_buffer_master $scan_enable_fanout
 flow::save stitched
