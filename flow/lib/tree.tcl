@@ -106,6 +106,158 @@ proc tree::gather {names port} {
   }
 }
 
+# TRUNK
+# The entry port drives one root buffer, whose net drives the root gates and
+# a second buffer at the head of the ungated branch. Both buffers stand at
+# the entry beside the gates. The tree builder moves and resizes clock gates
+# and buffers the nets above them again, so the four cells are fixed and the
+# two trunk nets are dont_touch. The builder then starts its trees below the
+# gates and the head buffer and balances them against one another.
+proc tree::output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tree::pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc tree::trunk {port gates master} {
+  set block [flow::block]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gate_insts [lmap name $gates { $block findInst $name }]
+  set gates_end [tcl::mathfunc::max {*}[lmap inst $gate_insts { [$inst getBBox] xMax }]]
+
+  set root [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $master -buffer_name ${port}_root \
+    -net_name ${port}_root -location [list [flow::um $x] [flow::um [expr {[$core yMin] + 2 * $row_height}]]]]
+  set root_net [[tree::output $root] getNet]
+
+  set free_pins {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $gates} {
+      lappend free_pins [tree::pin $iterm]
+    }
+  }
+  set head [insert_buffer -load_pins $free_pins -buffer_cell $master -buffer_name ${port}_free \
+    -net_name ${port}_free -location [list [flow::um $gates_end] [flow::um [expr {[$core yMin] + 4 * $row_height}]]]]
+  detailed_placement
+
+  foreach inst [concat [list $root $head] $gate_insts] {
+    $inst setPlacementStatus FIRM
+  }
+  [$bterm getNet] setDoNotTouch 1
+  $root_net setDoNotTouch 1
+  puts [format "tree: %s drives %s, which drives %d gates and %s with %d pins" $port [$root getName] \
+    [llength $gates] [$head getName] [llength $free_pins]]
+  return [concat [list [[tree::output $head] getNet]] [lmap inst $gate_insts { [tree::output $inst] getNet }]]
+}
+
+# BRANCH LEVELS
+# The registers below a branch's head net, through buffers and clock gates.
+# The banks' clock pins count among them.
+proc tree::registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree::is_repeater $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      set out [tree::output $inst]
+      if {$out ne "" && [$out getNet] ne "NULL"} {
+        lappend pins {*}[tree::registers [$out getNet]]
+      }
+    } else {
+      lappend pins [tree::pin $iterm]
+    }
+  }
+  return $pins
+}
+
+# The rising-edge latency at a clock pin, midway between early and late.
+proc tree::latency {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc tree::branch_means {pins} {
+  set means {}
+  foreach corner $::corners {
+    set values [lsearch -all -inline -not [lmap pin $pins { tree::latency $pin $corner }] {}]
+    lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# A buffer goes back out, its loads rejoining the net that it was fed from.
+proc tree::unbuffer {inst} {
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  set net [[tree::output $inst] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy [[flow::block] findInst [$inst getName]]
+  odb::dbNet_destroy [[flow::block] findNet [$net getName]]
+}
+
+# A branch whose mean arrival lies before the latest branch's at the slow
+# corner gets buffers at its head while each lowers the larger of the
+# corners' misses. The one that does not goes back out, because a buffer at
+# the head of the ungated branch drives its whole first level and can add
+# 45 ps.
+proc tree::level {heads buffer} {
+  foreach net $heads {
+    set name [[[scan::driver $net] getInst] getName]
+    dict set pins $name [tree::registers $net]
+    dict set means $name [tree::branch_means [dict get $pins $name]]
+  }
+  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 [dict map {name values} $means {
+    lindex $values 0 }]] 0]
+  set reference [dict get $means $latest]
+
+  foreach net $heads {
+    set driver [[scan::driver $net] getInst]
+    set name [$driver getName]
+    set label [regsub -all {[^A-Za-z0-9]} $name _]
+    set miss [lmap value [dict get $means $name] target $reference { expr {$value - $target} }]
+    lassign [$driver getLocation] x y
+    set head $net
+    set count 0
+    while {[lindex $miss 0] < 0} {
+      set delay [insert_buffer -net [$head getName] -buffer_cell $buffer -buffer_name ${label}_delay \
+        -net_name ${label}_delay -location [list [flow::um $x] [flow::um $y]]]
+      estimate_parasitics -placement
+      set next [lmap value [tree::branch_means [dict get $pins $name]] target $reference {
+        expr {$value - $target} }]
+      if {[tree::worst $next] >= [tree::worst $miss]} {
+        tree::unbuffer $delay
+        estimate_parasitics -placement
+        break
+      }
+      set miss $next
+      set head [[tree::output $delay] getNet]
+      incr count
+    }
+    puts "tree: branch of $name, [llength [dict get $pins $name]] pins, after $count buffers misses $latest\
+      by [lmap value $miss { format %.1f $value }] ps at $::corners"
+  }
+}
+
 # TREE BALANCE
 # In shift mode one clock drives every tree, and the port budgets count from
 # the mean arrival of all registers, so a short tree gets a chain of buffers

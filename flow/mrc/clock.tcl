@@ -12,7 +12,9 @@ set clock_max_slew 70                ;# ps at SS at the register pins, 60 at TT
 
 # ROOT GATES
 # The three gates that feed the bank, lane and back-end trees stand at the
-# clock entry, so that each tree starts from the same point.
+# clock entry beside the root buffer, which drives them and the head of the
+# ungated branch. No buffer lies between the root buffer and a gate, so only
+# the root buffer runs through idle above the gated trees.
 set clock_root_gates {u_gate_bank.u_icg u_gate_lane.u_icg u_gate_back.u_icg}
 set clock_entry_port clk
 

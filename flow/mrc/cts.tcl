@@ -19,6 +19,7 @@ detailed_placement
 
 # CLOCK TREES
 set bank_clocks [tree::detach $bank_master clk]
+set branch_heads [tree::trunk $clock_entry_port $clock_root_gates $clock_root_buffer]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
@@ -30,6 +31,7 @@ flow::save tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+tree::level $branch_heads $clock_delay_buffer
 tree::balance $clock_short_port $clock_short $clock_reference $clock_delay_buffer
 
 # PORT BUDGETS
