@@ -62,10 +62,3 @@ reason = "command payload and configuration, which the four-phase handshake hold
 scheme = "qualified"
 from = ["u_control.result_code", "u_control.result_data"]
 reason = "command result and read data, which the core holds stable while its acknowledge is high; the fabric takes them only once the synchronized acknowledge is high"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cdc.u_sync_open.sync"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain ends on this register, and its scan output carries nothing outside shift"
