@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/../flow/lib/flow.tcl
 source $here/../flow/mrc/setup.tcl
+source $here/../flow/mrc/clock.tcl
 
 # DESIGN
 # The clock tree must be built, so the clocks are always propagated.
@@ -136,6 +137,36 @@ foreach clock [lsort [lmap object [all_clocks] { get_full_name $object }]] {
 puts $out [format "\n%-6s %-6s %6s %9s  %s" clock corner ports farthest register]
 puts $out [join $port_rows \n]
 puts $out "\nThe last table gives, for the registers on port paths, the one farthest from the mean latency of\nits clock's registers and its offset from that mean."
+
+# ROOT GATES
+# The insertion delay of each root gate, and at SS the budget of its enable:
+# the required time less the launch register's clock arrival, which is the
+# period less the two clocks' difference, the gate's setup and the setup
+# uncertainty.
+puts $out [format "\n%-20s %-6s %9s" "root gate" corner insertion]
+foreach gate $clock_root_gates {
+  foreach corner $corners {
+    set clock_pin [get_pins $gate/CLK]
+    puts $out [format "%-20s %-6s %9.1f" $gate $corner [latency $clock_pin $corner]]
+  }
+}
+puts $out [format "\n%-20s %9s %9s %9s %9s  %s" "root gate" slack launch capture budget "enable launched by"]
+foreach gate $clock_root_gates {
+  set path [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -group_path_count 1]
+  if {![llength $path]} {
+    error "clock report: no setup path to $gate/ENA"
+  }
+  set start [get_property $path startpoint]
+  set launch_pin [lindex [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock"] 0]
+  if {$launch_pin eq ""} {
+    error "clock report: the enable of $gate starts at [get_full_name $start], not at a register"
+  }
+  set launch [latency $launch_pin slow]
+  set capture [latency [get_pins $gate/CLK] slow]
+  set budget [expr {[get_property $path required] - $launch}]
+  puts $out [format "%-20s %9.1f %9.1f %9.1f %9.1f  %s" $gate [get_property $path slack] $launch $capture $budget \
+    [get_full_name [get_cells -of_objects $start]]]
+}
 
 foreach corner $corners {
   with_output_to_variable text { report_clock_latency -scenes $corner -digits 1 }
