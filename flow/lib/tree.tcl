@@ -111,7 +111,8 @@ proc tree::gather {names port} {
 # a second buffer at the head of the ungated branch. Both buffers stand at
 # the entry beside the gates. The tree builder moves and resizes clock gates
 # and buffers the nets above them again, so the four cells are fixed and the
-# two trunk nets are dont_touch. The builder then starts its trees below the
+# two trunk nets are dont_touch. Fixed gates keep their size, so they first
+# take the given strong one. The builder then starts its trees below the
 # gates and the head buffer and balances them against one another.
 proc tree::output {inst} {
   foreach iterm [$inst getITerms] {
@@ -126,7 +127,7 @@ proc tree::pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc tree::trunk {port gates master} {
+proc tree::trunk {port gates master gate_master} {
   set block [flow::block]
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
@@ -134,6 +135,9 @@ proc tree::trunk {port gates master} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set gate_insts [lmap name $gates { $block findInst $name }]
+  foreach inst $gate_insts {
+    $inst swapMaster [[ord::get_db] findMaster $gate_master]
+  }
   set gates_end [tcl::mathfunc::max {*}[lmap inst $gate_insts { [$inst getBBox] xMax }]]
 
   set root [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $master -buffer_name ${port}_root \
@@ -217,9 +221,7 @@ proc tree::unbuffer {inst} {
 
 # A branch whose mean arrival lies before the latest branch's at the slow
 # corner gets buffers at its head while each lowers the larger of the
-# corners' misses. The one that does not goes back out, because a buffer at
-# the head of the ungated branch drives its whole first level and can add
-# 45 ps.
+# corners' misses. A buffer that does not goes back out.
 proc tree::level {heads buffer} {
   foreach net $heads {
     set name [[[scan::driver $net] getInst] getName]
@@ -287,7 +289,11 @@ proc tree::balance {port clock reference buffer} {
   while {[lindex $miss 0] < 0} {
     if {[llength $step]} {
       set next [lmap value $miss delta $step { expr {$value + $delta} }]
-      if {[tree::worst $next] >= [tree::worst $miss]} {
+      # A buffer that would end the short tree after the reference at the
+      # fast corner is not taken. Routing speeds the long tree more than the
+      # chain, so a late end grows, and in shift mode it takes hold margin
+      # from the short tree's input ports, which the fast corner judges.
+      if {[tree::worst $next] >= [tree::worst $miss] || [lindex $next [lsearch $::corners fast]] > 0} {
         break
       }
     }

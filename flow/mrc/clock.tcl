@@ -16,6 +16,7 @@ set clock_max_slew 70                ;# ps at SS at the register pins, 60 at TT
 # ungated branch. No buffer lies between the root buffer and a gate, so only
 # the root buffer runs through idle above the gated trees.
 set clock_root_gates {u_gate_bank.u_icg u_gate_lane.u_icg u_gate_back.u_icg}
+set clock_root_gate_master ICGx5_ASAP7_75t_SL ;# fixed cells are not resized, and ICGx1 takes 9 ps more setup
 set clock_entry_port clk
 
 # BALANCE

@@ -19,7 +19,7 @@ detailed_placement
 
 # CLOCK TREES
 set bank_clocks [tree::detach $bank_master clk]
-set branch_heads [tree::trunk $clock_entry_port $clock_root_gates $clock_root_buffer]
+set branch_heads [tree::trunk $clock_entry_port $clock_root_gates $clock_root_buffer $clock_root_gate_master]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
