@@ -89,7 +89,7 @@ def main():
     if hashlib.sha256(args.layout.read_bytes()).hexdigest() not in lookup(report, ["inputs"], report_path).values():
         fail(f"the run {args.run} read another layout than {args.layout}")
     items = {item.get("name"): item.get("text", "") for item in lookup(report, ["checks", "power", "items"], report_path)}
-    workload = re.search(r"mW on the run (\S+), mode (\S+), corner (\S+)$", items.get("total", ""))
+    workload = re.search(r"mW on the run (.+), mode (\S+), corner (\S+)$", items.get("total", ""))
     if not workload:
         fail(f"{report_path}: unparsed power item 'total'")
     run_name, mode, corner = workload.groups()
@@ -106,7 +106,6 @@ def main():
     macro_total = figure(report, "macro_power_mw", report_path)
     total = figure(report, "power_mw", report_path)
     workload_ns = figure(report, "workload_ns", report_path)
-    pass_ns = [figure(report, f"bench_pass_{end}_ns", report_path) for end in ("start", "end")]
 
     # BANKS
     # Sign-off adds macro_mw to the Liberty power of each bank, and its table
@@ -154,8 +153,8 @@ def main():
     print()
     print("Sources")
     print(f"  workload  {report_path}, power check: the run {run_name} in mode {mode},")
-    print(f"            averaged over the whole workload of {workload_ns / 1e3:.1f} us, whose sustained pass runs")
-    print(f"            from {pass_ns[0] / 1e3:.1f} to {pass_ns[1] / 1e3:.1f} us; each bank from {instances_path}")
+    print(f"            averaged over the whole workload of {workload_ns / 1e3:.1f} us; each bank from")
+    print(f"            {instances_path}")
     print(f"  idle      {args.idle} on {idle_design}, idle window {idle['start']} to {idle['end']} ns")
     print(f"  pass      {args.idle}, pass window {sustained['start']} to {sustained['end']} ns")
     print()
