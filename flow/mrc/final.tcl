@@ -24,6 +24,8 @@ write_spef $::env(FLOW_OUT)/$block.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_OUT)/$block.spef
 }
+# Port budgets follow the mean clock arrival on the extracted wires.
+read_sdc $sdc
 flow::report_timing $::env(FLOW_OUT)/timing.txt
 with_output_to_variable clocks {
   report_clock_skew
