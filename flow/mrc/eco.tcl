@@ -26,10 +26,10 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 }
 # The port budgets count from the register nearest the mean clock arrival
 # when the constraints are read, so they are read again on these wires, as
-# sign-off reads them. Read on the stage's estimates, the scan inputs counted
-# from a register 13 ps later at FF than the one that sign-off takes, and
-# scan_in[3] kept +9.4 ps of hold in shift mode at sign-off against the
-# repair's margin.
+# sign-off reads them. Read before the wires, the scan inputs counted from a
+# register whose early clock arrives at FF 9.8 ps after that of the register
+# that sign-off takes, and scan_in[3] kept +9.4 ps of hold in shift mode at
+# sign-off against the repair's margin.
 read_sdc $sdc
 flow::report_timing $::env(FLOW_OUT)/before.txt
 
