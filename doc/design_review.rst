@@ -6,7 +6,9 @@ it and got only the requirements and the plan. Each reading worked concrete
 cases through the plan, and only faults shown by a failing case were kept. A
 second reading of the plan and the requirements later added cases R1 to R5.
 The fixes below are in the specification and the interface note. No
-requirement was eased.
+requirement was eased. A third reading, of the 1.2 GHz grade's budgets
+against the release 1.2 layout, added cases G1 to G6, and the change to the
+clock tree that G5 led to had a reading of its own (cases T1 onward).
 
 First reading
 -------------
@@ -181,3 +183,147 @@ Second reading
        configuration reset on the second. The core samples them only while
        its synchronized request is high.
      - bench run ``fabric_reset`` (reset during a pending arm)
+
+Reading for the 1.2 GHz grade
+-----------------------------
+
+These cases came from the release 1.2 layout's slack less the 108 ps by
+which 833 ps is shorter than 941 ps. The trial of the grade (run record
+Trial of the 1.2 GHz grade) then measured each one on a layout built and
+repaired for 833 ps, and the fix follows what it measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The lanes' root gate enable from ``u_crossbar.bank[17].request_ce``
+       had +45.2 ps at 941 ps, with its launch clock at 311 ps and the
+       gate's at 116 ps, so at 833 ps it would miss by about 60 ps.
+     - serious
+     - The trial measured the enables at +27.6 ps and more at sign-off,
+       because repair at 833 ps sizes their paths. With the gates at their
+       designed place (G5) and sized up (T2), sign-off reads +39.0 ps (lanes),
+       +39.4 ps (banks) and +36.8 ps (back end) at 833 ps. The enables stay
+       combinational, and the registered enable beside the gates, raised a
+       cycle earlier, was not built.
+     - sign-off timing of the three enables at 833 ps (gating setup
+       checks); the clock gate testbench, unchanged, on the unchanged RTL
+   * - G2
+     - The survivor and reliability exchange (+27.8 ps at 941 ps) and the
+       radix-4 add-compare-select, already in SLVT, would miss at 833 ps by
+       up to 77 ps, and a flavor change cannot close them.
+     - serious
+     - Measured at 833 ps at sign-off, the exchange had +24.9 ps in the
+       trial and +30.5 ps in the 2.0 layout, and the add-compare-select
+       +33.7 and +33.1 ps, with 8.2% and 7.5% SLVT. Repair closes both, so
+       the RTL keeps its loops. The restructures (parallel
+       compares with a final select, an update for each possible winner)
+       were not built.
+     - the trial's worst paths by class; sign-off slack of ``mrc_fast``
+   * - G3
+     - The gather step into the lane word register (bank 10 ``read_lane[1]``
+       to lane 1 ``word_valid``, +106.5 ps) would keep about +2 ps at
+       833 ps, inside the flow's extraction offset, with no stage to add.
+     - serious
+     - Measured on sign-off's extraction at 833 ps, the gather step has
+       +46.9 ps in the trial and +40.6 ps in the 2.0 layout (bank 12
+       ``read_lane[1]`` to the word's clock gate). No RTL change.
+     - ``make bank-timing`` at 833 ps on sign-off's parasitics; ``make
+       latency`` (every lane and bank pair, 6 cycles)
+   * - G4
+     - At about 62 nW a cell at SS, 35% SLVT would leak about 1.5 mW and put
+       the idle ratio near 8% at 1.2 GHz, so the SLVT share binds before
+       idle power does.
+     - minor
+     - The share is reported for each grade and idle power in both windows.
+       The 2.0 layout at 833 ps has 7.5% SLVT and an idle ratio of 5.4%,
+       with 0.68 mW of leakage in each window.
+     - ``make slvt`` and ``make idle-power`` for each grade
+   * - G5
+     - The three root gates sat two buffer levels below the root buffer in
+       1.2. The mean ``clk`` arrival rose from 243 to 293 ps, the clock drew
+       0.33 mW more, and the buffers above the gates ran through idle.
+     - serious
+     - The clock script puts one root buffer at the clock entry, whose net
+       drives the three gates and the head buffer of the ungated branch with
+       nothing between. The four cells are fixed, the gates take
+       ``ICGx5_ASAP7_75t_SL``, and the tree builder builds below them. The
+       gates' insertion delay and their enables' budget are in the
+       specification (Clock gating and idle power).
+     - clock report (``make clock-report``) of each grade's final layout;
+       sign-off timing of the enables; run record Clock tree and spare grid
+       for release 2.0
+   * - G6
+     - The reach of a metal-only fix rested on a hand estimate of the wire.
+     - minor
+     - ``make spare-reach`` fits the rise of a leg's delay with its routed
+       length on each grade's own layout: 31.9 um at 941 ps and 30.2 um at
+       833 ps. Each grade's spare grid takes a pitch of its reach less a
+       set's width and the legalizer's moves, with the sets on every other
+       node.
+     - ``make spare-reach`` on each grade's routed layout; the spare report
+       of every stage (every register within reach)
+
+Reading of the clock tree change
+--------------------------------
+
+The change of G5 had a reading of its own by a reader with no part in it,
+who built the tree stage of both grades before and after the change and read
+the routed layouts and a sign-off timing run. Only cases that a run showed
+were kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With the core tree shorter, the fabric tree's delay chain took a
+       sixth buffer and ended 10.6 ps (SS) and 1.2 ps (FF) after the core
+       tree at the tree stage, and 7 ps after it at FF once routed. In shift
+       mode the AHB inputs' hold fell to +9.8 ps (``hwdata[3]`` to
+       ``u_ahb_slave.slot[6]``), below the 10 ps that 1.2 met, and the flow's
+       own constraints do not see it.
+     - serious
+     - The chain takes no buffer that would end the fabric tree after the
+       core tree at FF, the corner that judges shift-mode hold.
+     - the tree stage's balance line (both corners early); sign-off hold in
+       ``shift`` at FF for each grade
+   * - T2
+     - Fixed cells are not resized, so the root gates kept synthesis's
+       ``ICGx1_ASAP7_75t_L``, with 9 ps more setup than the sizes the tree
+       builder had chosen, and the shorter common clock path gives less
+       pessimism credit. The enables lost 36 to 71 ps at the tree stage, and
+       at 833 ps the bank gate's enable became the grade's worst setup path
+       (+25.9 ps).
+     - serious
+     - The gates take ``ICGx5_ASAP7_75t_SL`` before they are fixed.
+     - the clock report's enable slack at the tree stage and on the final
+       layout; sign-off gating setup in both grades
+   * - T3
+     - The branches are levelled on placement estimates, and routing moves
+       the ungated branch about 12 ps (941 ps) and 20 ps (833 ps) earlier at
+       SS than the gated ones. Its head buffer stands at the entry, 159 um
+       from its first load, on a wire with 72 ps of slew.
+     - minor
+     - Not changed in 2.0. The port registers stay within sign-off's port
+       skew bound, and the comment on the levelling was corrected.
+     - sign-off port skew of each grade; branch means in the clock report
+   * - T4
+     - The change's figures in its commit did not match the tree logs (469
+       clock buffers, not 347), the enable loss was larger than stated, and
+       there was no run record.
+     - minor
+     - The figures are restated from the rebuilt layouts in the run record
+       Clock tree and spare grid for release 2.0.
+     - that run record

@@ -7,12 +7,47 @@ SoC must provide and what it can rely on. Ports and registers are in the
 interface note (Lochinver-MRC interface), and the measured results in the
 Results note.
 
+Speed grades
+------------
+
+The macro comes in two speed grades with the same RTL, outline, pins, power
+grid and port budgets. Each grade has its own layout and its own views, and
+the two are not interchangeable: a grade's timing models, netlist and SPEF
+belong to its own GDS and LEF only.
+
+========================== ============================ ============================
+Item                       ``mrc``                      ``mrc_fast``
+========================== ============================ ============================
+``clk``                    941 ps (1.0625 GHz)          833 ps (1.2 GHz)
+``clk`` setup uncertainty  28.3 ps                      25.0 ps
+Views                      ``build/mrc/views``          ``build/mrc_fast/views``
+Constraints                ``MRC_GRADE=mrc``            ``MRC_GRADE=mrc_fast``
+Sign-off configuration     ``signoff/mrc.toml``         ``signoff/mrc_fast.toml``
+Bank power for IR          3.5 mW a bank                4.0 mW a bank
+Spare grid                 49 sets, reach 31.9 um       49 sets, reach 30.2 um
+Cells after synthesis      53,653                       55,571
+Mean ``clk`` arrival, SS   228 ps                       238 ps
+Workload power, SS         125.4 mW                     143.6 mW
+========================== ============================ ============================
+
+The LEFs of the two grades have the same outline, pins and power straps;
+their obstructions follow each layout's own routing. The timing models
+differ in their arcs' values and in the clock latency inside them, and the
+netlists differ in every cell below the ports: synthesis maps each grade for
+its own period, and each layout has its own clock tree, repair, hold buffers
+and spare places.
+
+The constraint files are the same for both grades and take the grade from
+the environment variable ``MRC_GRADE``, which must be set before they are
+read. The figures below are given for each grade where they differ.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/mrc/views`` from the
-final database, the routed layout that the last sign-off judged.
-``make signoff`` runs it after the sign-off and the project's checks.
+``make views GRADE=mrc`` (or ``GRADE=mrc_fast``) writes a grade's hand-off
+views into ``build/GRADE/views`` from its final database, the routed layout
+that the grade's last sign-off judged. ``make signoff`` runs it for each
+grade after that grade's sign-off and project checks.
 
 =============================== ==============================================================
 View                            How it is made
@@ -48,14 +83,14 @@ Timing models
 ~~~~~~~~~~~~~
 
 Read back against flat timing of the same ports and constraints, the models
-agree within 2.2 ps at SS and 0.8 ps at FF (Results, Timing models). The
-largest difference at SS is the setup of ``htrans[1]``, which meets
-``hready`` in one gate ahead of the AHB phase registers, and at FF the late
-arc of ``hrdata[16]``.
+of ``mrc`` agree within 2.21 ps at SS and 0.69 ps at FF, and those of
+``mrc_fast`` within 0.77 ps at SS and 0.52 ps at FF (Results, Timing
+models).
 
 - Time the models with propagated clocks. With ideal clocks the timer moves
   the block's clock pin earlier by the model's internal clock latency, which
-  is of the order of the mean clock arrival below (293 ps for ``clk`` at SS).
+  is of the order of the mean clock arrival below (228 ps and
+  238 ps for ``clk`` at SS).
 - The setup and hold arcs of the models include the block's 5% derates, but
   the clock-to-output arcs do not, so the top must apply its own cell derate
   to the block instance.
@@ -99,14 +134,16 @@ every 21.6 um, with the two rails half a pitch apart, and with vias at every
 crossing with a block strap of the same rail. That gives 585 feed points a
 rail. The sign-off command computes the block's static drop with its grid
 fed at exactly those points, which ``scripts/feed_points.py`` generates from
-the layout, and with 3.5 mW for every bank, which covers an idle bank's
-0.129 mW at SS (Results, Idle-power ratio).
+the layout, and with 3.5 mW for every bank in ``mrc`` and 4.0 mW in
+``mrc_fast``, which covers an idle bank's 0.129 mW at SS (Results, Idle-power
+ratio).
 
-The drop of the block's own grid is at most 0.46% (2.90 mV on VSS, 2.64 mV
-on VDD) at SS, so the block takes less than a fifth of the 2.5% budget and leaves the
-rest to the SoC's grid above M8 (``ir_drop.rpt``). A sparser M8 grid raises
-the block's share. The block draws 126.9 mW in the sign-off workload at SS,
-of which the banks take 112.6 mW, with their 3.5 mW allowance.
+The drop of the block's own grid at SS is at most 0.47% in ``mrc`` and
+0.69% (4.34 mV) in ``mrc_fast``, so the block takes less than a third
+of the 2.5% budget and leaves the rest to the SoC's grid above M8
+(``ir_drop.rpt`` of each grade). A sparser M8 grid raises the block's share.
+In the sign-off workload at SS the block draws 125.4 mW in ``mrc`` and
+143.6 mW in ``mrc_fast``, with the banks at their allowance.
 
 Clocks and resets
 -----------------
@@ -114,8 +151,8 @@ Clocks and resets
 ======== =========== ======================================================
 Port     Frequency   Notes
 ======== =========== ======================================================
-``clk``  1.0625 GHz  core clock; three root gates stop the banks, the lanes
-                     and the back end while idle
+``clk``  1.0625 GHz  core clock (1.2 GHz in ``mrc_fast``); three root gates
+                     stop the banks, the lanes and the back end while idle
 ``hclk`` 250 MHz     AHB fabric clock, asynchronous to ``clk``
 ======== =========== ======================================================
 
@@ -127,10 +164,11 @@ Port     Frequency   Notes
   input and 5 fF on every output. Capture inputs arrive 380 ps after the
   clock, the soft-output link takes 470 ps both ways, and the AHB ports take
   2.0 ns both ways, all counted from the mean arrival of the block's clock at
-  its registers. That mean arrival is 293 ps on ``clk`` and 305 ps on ``hclk``
-  at SS, and 178 ps on both at FF. The two are close because a chain of
-  buffers at the ``hclk`` port delays the fabric tree to the core tree's
-  arrival.
+  its registers. At SS that mean arrival is 228 ps on ``clk`` and 234 ps on
+  ``hclk`` in ``mrc``, and 238 ps and 228 ps in ``mrc_fast``. The two
+  clocks are close because a chain of buffers at the ``hclk`` port delays the
+  fabric tree to the core tree's arrival, and ends no later than the core
+  tree at FF.
 
 Scan
 ----
@@ -152,24 +190,27 @@ Scan
 Spare cells
 -----------
 
-The layout carries 32 sets of spare cells for a metal-only fix, one set at
-each node of an 8 x 4 grid over the registers (steps of about 42 x 38 um).
-Every register has a spare of each type within the 48 um reach that the
-specification derives (Lochinver-MRC specification, Spare cells).
+Each grade's layout carries 49 sets of spare cells for a metal-only fix,
+on every other node of a 14 x 7 grid over the registers, in a checkerboard
+(steps of about 25 x 25 um). Every register has a spare of each type within
+the reach that the specification derives for its grade, 31.9 um at 941 ps
+and 30.2 um at 833 ps (Lochinver-MRC specification, Spare cells). The
+farthest spare lies 26.2 um from its register in ``mrc`` and 24.8 um in
+``mrc_fast``.
 
 =========== ======================== =====
 Type        Cell                     Count
 =========== ======================== =====
-``nand2``   ``NAND2x1_ASAP7_75t_R``  32
-``nor2``    ``NOR2x1_ASAP7_75t_R``   32
-``inv``     ``INVx1_ASAP7_75t_R``    32
-``buf``     ``BUFx2_ASAP7_75t_R``    32
-``aoi21``   ``AOI21x1_ASAP7_75t_R``  32
-``oai21``   ``OAI21x1_ASAP7_75t_R``  32
-``ao22``    ``AO22x1_ASAP7_75t_R``   32
-``xor2``    ``XOR2x1_ASAP7_75t_R``   32
-``flop``    ``SDFHx1_ASAP7_75t_R``   32
-tie         ``TIELOx1_ASAP7_75t_R``  32
+``nand2``   ``NAND2x1_ASAP7_75t_R``  49
+``nor2``    ``NOR2x1_ASAP7_75t_R``   49
+``inv``     ``INVx1_ASAP7_75t_R``    49
+``buf``     ``BUFx2_ASAP7_75t_R``    49
+``aoi21``   ``AOI21x1_ASAP7_75t_R``  49
+``oai21``   ``OAI21x1_ASAP7_75t_R``  49
+``ao22``    ``AO22x1_ASAP7_75t_R``   49
+``xor2``    ``XOR2x1_ASAP7_75t_R``   49
+``flop``    ``SDFHx1_ASAP7_75t_R``   49
+tie         ``TIELOx1_ASAP7_75t_R``  49
 =========== ======================== =====
 
 A spare is named ``spare_<column>_<row>_<type>``, its tie
@@ -177,8 +218,10 @@ A spare is named ``spare_<column>_<row>_<type>``, its tie
 with column 0 at the west and row 0 at the south. Every input of a set,
 the flop's ``CLK``, ``D``, ``SI`` and ``SE`` too, is on that net, and the
 outputs are open. The spare flops are in no scan chain and no clock tree.
-``build/mrc/final/spares.txt`` lists every spare with its place, and
+``build/GRADE/final/spares.txt`` lists every spare with its place, and
 ``spares_reach.txt`` beside it gives the farthest register and the area.
+The two grades' sets stand at different places, because each grid spans
+its own layout's registers.
 
 A metal-only fix would use them so:
 
@@ -195,7 +238,7 @@ A metal-only fix would use them so:
   .. code-block:: toml
 
      [frozen]
-     start = "build/mrc/final/mrc.def"   # the released layout, rebuilt from its commit
+     start = "build/mrc/final/mrc.def"   # the released layout of the grade, rebuilt from its commit
      keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
      layers = ["M1"]
 
@@ -210,7 +253,8 @@ What rests on estimates
 
 - Every timing path through a bank uses the SRAM's typical-only view with a
   derate, so those figures are estimates at SS and FF.
-- The bank power of 3.5 mW is an allowance, not a figure of the view.
+- The bank power of 3.5 mW (4.0 mW in ``mrc_fast``) is an allowance, not a
+  figure of the view.
 - The idle-power figures come from zero-delay activity and have no glitches.
 - The DRC deck ran on the sign-off command's sample of the die's windows,
   not on the whole die.
@@ -218,7 +262,8 @@ What rests on estimates
 Open items
 ----------
 
-- Utilization is 14.2% of the area left by the banks, against a 53% target.
+- Utilization is 14.3% (``mrc``) and 14.6% (``mrc_fast``) of the area left
+  by the banks, against a 53% target.
   The outline is set by the row of 18 banks (Lochinver-MRC specification,
   Sizes).
 - The mutation check catches 27 of 30 mutants against a bar of 26. The

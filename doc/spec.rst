@@ -18,13 +18,29 @@ the arithmetic of the datapath and the floorplan.
 Clocks and modes
 ----------------
 
-============ ==================== ========= ==========================================
-Clock        Port                 Period    Domain
-============ ==================== ========= ==========================================
-``clk``      ``clk``              941 ps    core: capture, crossbar, lanes, detector
-``hclk``     ``hclk``             4.0 ns    fabric: AHB-Lite slave, configuration
-``scan_clk`` ``clk`` and ``hclk`` 10 ns     shift mode only
-============ ==================== ========= ==========================================
+============ ==================== =============== ==========================================
+Clock        Port                 Period          Domain
+============ ==================== =============== ==========================================
+``clk``      ``clk``              941 or 833 ps   core: capture, crossbar, lanes, detector
+``hclk``     ``hclk``             4.0 ns          fabric: AHB-Lite slave, configuration
+``scan_clk`` ``clk`` and ``hclk`` 10 ns           shift mode only
+============ ==================== =============== ==========================================
+
+The block comes in two speed grades, built from the same RTL, constraints,
+flow, floorplan and pins, each with its own layout:
+
+============ ============ ============================= ===========================
+Grade        ``clk``      Setup uncertainty of ``clk``  Macro power for IR drop
+============ ============ ============================= ===========================
+``mrc``      941 ps       28.3 ps                       3.5 mW a bank
+``mrc_fast`` 833 ps       25.0 ps                       4.0 mW a bank
+============ ============ ============================= ===========================
+
+Everything else is common to both grades: the fabric and shift clocks, the
+port budgets in absolute time, the pass of 18,500 cycles, the outline and the
+limits on idle power and SLVT. The constraints take the grade from
+``MRC_GRADE``, which the flow sets from make's ``GRADE`` and each sign-off
+configuration sets for its modes.
 
 ``clk`` and ``hclk`` are asynchronous to each other. Every signal that crosses
 between them goes through a two-flop synchronizer (``mrc_sync``) or is held
@@ -457,7 +473,21 @@ back end       combiner, equalizer, detector, output    pass or output FIFO not 
 The crossbar is busy while a request or read is still in its registers, so
 the last capture write and the reads in flight at an abort complete before
 the gates shut. Each enable is ORed with the synchronized core reset, so that
-the gated registers see the reset. The control logic, the capture input register, the
+the gated registers see the reset.
+
+The root buffer stands at the clock entry on the south edge, and its net
+drives the three gates and one buffer at the head of the ungated branch, with
+nothing between. The tree builder builds the trees below these four, and a
+branch that ends early gets delay buffers at its head. The gates' insertion
+delay is then about 25 ps at SS and 15 ps at FF in both grades (Results, Clock
+tree). An enable is launched by a register on a gated tree, after that
+tree's whole depth, while the gate takes its clock at the entry. The budget
+of an enable path is therefore the period less the launch register's clock
+arrival minus the gate's, less the gate's setup and the setup uncertainty.
+With launch registers at 233 ps (941 ps) and 244 ps (833 ps) at SS on the
+final layouts, that leaves 669 ps and 556 ps for the register's output, the
+OR of the busy terms and the wire to the entry (Results, Clock tree). The
+control logic, the capture input register, the
 synchronizers and the configuration shadow stay on the ungated clock.
 Synthesis infers leaf gates for register groups with enables. Every clock
 gate's test enable is ``scan_en``.
@@ -522,30 +552,49 @@ Type        Cell                     Use
 ``flop``    ``SDFHx1_ASAP7_75t_R``   a register, of the design's register type
 =========== ======================== ==========================================
 
-A spare is useful only where a fix can reach it within the clock. We derive
-the reach at 941 ps as follows. A fix takes a net from the logic to a spare
-and the spare's output back, so the detour adds two unbuffered legs of the
-same length, each driven by an x1 cell. We allow the detour a tenth of the
-period, 94 ps at SS, or 47 ps a leg. At SS an x1 cell of these types drives
-with about 6.4 kOhm, the signal wire has 32 Ohm and 0.173 fF per um (the
-platform's average over M2 to M7), and a spare input loads about 1 fF. A leg
-of length L takes about 0.69 x 6.4 kOhm x (0.173 fF/um x L + 1 fF) +
-0.38 x 32 Ohm/um x 0.173 fF/um x L^2, which reaches 47 ps at L = 48 um. The
-reach is therefore 48 um as the wire runs.
+A spare is useful only where a fix can reach it within the clock. A fix
+reaches a spare by a detour, which adds two unbuffered legs, each driven by
+an x1 cell. The spare's own delay is the fix's logic and is needed at any
+distance, so only the rise of the legs' delay with their length counts
+against the detour's budget of a tenth of the period at SS. A leg may add
+47.05 ps at 941 ps and 41.65 ps at 833 ps.
 
-The sets stand on a regular grid over the registers as global placement
-leaves them, one set at each node. The grid's steps divide the registers'
-bounding box into equal cells no larger than the pitch, so a register lies
-at most half a step from its node in each direction, and the pitch may be up
-to the reach. We take 43 um, the reach less the width of a set (4.3 um) and
-the legalizer's moves. The flow places the sets after the scan chains are
-stitched, so the spare flops join no chain, and ties their clock pins low, so
-they join no clock tree. The combinational spares, their ties and the tie
-nets are dont_touch. The flops stay free because a dont_touch flop stops the
-tree builder, but they are fixed in place like every spare. Every later
-stage compares the spares with the stage before and fails on a removed,
-moved, resized or rewired spare. The spares may take at most 1% of the logic
-cells' area, and the synthesized netlist does not contain them.
+We measured that rise on each grade's routed layout with its extracted
+parasitics at SS (``make spare-reach``). The legs are the single-load nets
+driven by an x1 cell of a spare type, and the nets of any other driver with
+its driver swapped to the x1 cell of the same function for the measurement.
+The fit is d(L) = a + bL + cL^2 over the routed length L, where a is each
+cell's own delay (22 ps for ``INVx1``, up to 57 ps for ``AO22x1``) and b and
+c are shared:
+
+============ ======= ============ ============== =========== ===========
+Grade        Nets    b (ps/um)    c (ps/um^2)    rms (ps)    Reach
+============ ======= ============ ============== =========== ===========
+``mrc``      7,209   1.503        -0.0008        8.6         31.9 um
+``mrc_fast`` 7,508   1.380        -0.00005       8.7         30.2 um
+============ ======= ============ ============== =========== ===========
+
+The rise bL + cL^2 meets a leg's budget at the reach, with a standard error
+of 0.5 um in both grades. The fit runs from no wire to twice a first
+estimate, which reaches past 1.5 times the reach. The pitch is the reach
+less a set's width (4.6 um) and the legalizer's moves (0.4 um), rounded
+down: 26 um at 941 ps and 25 um at 833 ps.
+
+The sets stand on a grid over the registers as global placement leaves them.
+The grid's steps divide the registers' bounding box into equal cells no
+larger than the pitch, and a set stands on every other node, in a
+checkerboard, so every register lies within one pitch of a set as the wire
+runs. The registers' box divides into 13 x 6 cells at either pitch, with
+14 x 7 nodes, so both grades take 49 sets, where a set on every node would
+take 98 and exceed the area limit below. The flow
+places the sets after the scan chains are stitched, so the spare flops join
+no chain, and ties their clock pins low, so they join no clock tree. The
+combinational spares, their ties and the tie nets are dont_touch. The flops
+stay free because a dont_touch flop stops the tree builder, but they are
+fixed in place like every spare. Every later stage compares the spares with
+the stage before and fails on a removed, moved, resized or rewired spare.
+The spares may take at most 1% of the logic cells' area, and the synthesized
+netlist does not contain them.
 
 Sizes
 ~~~~~

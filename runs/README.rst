@@ -248,3 +248,63 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,468
      - Final-netlist equivalence and spare cells for release 1.2
+   * - 1.2 GHz grade trial, placement
+     - ``b9c3980``
+     - placement, ``mrc_fast``
+     - -70.7 (before repair)
+     - -1,573.7
+     - -3.6 (before repair)
+     - 
+     - 
+     - 
+     - Trial of the 1.2 GHz grade
+   * - 1.2 GHz grade trial, first pass
+     - ``b9c3980``
+     - sign-off timing (``--only``), ``mrc_fast``
+     - +24.9
+     - 0
+     - +12.2
+     - 
+     - 
+     - 
+     - Trial of the 1.2 GHz grade
+   * - 2.0 layouts, first recorded sign-off, ``mrc``
+     - ``df18a9f``
+     - sign-off, ``mrc``
+     - +29.7
+     - 0
+     - +9.4 (``shift``, under the grade's +10)
+     - 29 edges, free tracks left
+     - 0
+     - 9,290
+     - Clock tree and spare grid for release 2.0
+   * - 2.0 layouts, first recorded sign-off, ``mrc_fast``
+     - ``df18a9f``
+     - sign-off, ``mrc_fast``
+     - +19.8
+     - 0
+     - +13.0
+     - 23 edges, free tracks left
+     - 0
+     - 9,882
+     - Clock tree and spare grid for release 2.0
+   * - 2.0 record, ``mrc``
+     - ``1bfeb8a``
+     - sign-off, ``mrc``
+     - +29.6
+     - 0
+     - +13.0
+     - 29 edges, free tracks left
+     - 0
+     - 9,290
+     - Clock tree and spare grid for release 2.0
+   * - 2.0 record, ``mrc_fast``
+     - ``1bfeb8a``
+     - sign-off, ``mrc_fast``
+     - +19.7
+     - 0
+     - +13.0
+     - 23 edges, free tracks left
+     - 0
+     - 9,882
+     - Clock tree and spare grid for release 2.0
