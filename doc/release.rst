@@ -1,6 +1,104 @@
 Release note
 ============
 
+Release 2.0
+-----------
+
+Release 2.0 is the commit whose message begins "Release 2.0". It builds the
+block in two speed grades from the RTL of release 1.0, frozen at commit
+``1918169``: ``mrc`` at 941 ps (1.0625 GHz) and ``mrc_fast`` at 833 ps
+(1.2 GHz), each with its own layout, sign-off configuration and views, and
+with the same outline, floorplan and pins (Integration notes, Speed grades).
+The RTL closes at 833 ps on cells and placement alone, so no RTL change was
+made (run record Trial of the 1.2 GHz grade). The root clock gates now stand
+beside the root buffer at the clock entry, and each grade's spare grid
+follows a reach measured on its own routed layout (run record Clock tree and
+spare grid for release 2.0). Release 1.2 stays commit ``f741f75``, release
+1.1 ``e6f8a26`` and release 1.0 ``5872f27``, and each builds from its own
+commit.
+
+The recorded sign-off of each grade gives SIGNOFF PASS with the outline goal
+met, and the project's checks, the equivalence of the final netlist and the
+views pass in the same runs. ``make signoff`` on a fresh clone of the
+release commit has not been run yet. The utilization miss stays open and
+listed, with one row for each grade. The targets of 2.0, on sign-off's
+extraction in both modes:
+
+========================================== ===================== ============= ============= =============
+Figure                                     Target of 2.0         ``mrc``, 1.2  ``mrc``, 2.0  ``mrc_fast``
+========================================== ===================== ============= ============= =============
+SIGNOFF PASS with the outline goal         both grades           pass          pass          pass
+Setup at SS                                +20 ps (``mrc``),     +27.8 ps      +29.6 ps      +19.7 ps
+                                           0 ps (``mrc_fast``)
+Hold at FF                                 +10 ps (``mrc``),     +11.0 ps      +13.0 ps      +13.0 ps
+                                           0 ps (``mrc_fast``)
+Hold buffers (``mrc``)                     3,480 or fewer        1,644         1,505         2,535
+Standard-cell leakage, pass (``mrc``)      0.668 mW or less      0.484 mW      0.424 mW      0.677 mW
+Idle-power ratio                           15% or less           5.0%          5.0%          5.4%
+SLVT share                                 35% or less           5.5%          4.4%          7.5%
+Static IR drop, worst rail                 2.5%                  0.46%         0.47%         0.69%
+Read latency, every lane and bank pair     6 cycles              6             6             6
+Final netlist proved equal to the RTL      every point proved    1,012 of      1,012 of      1,012 of
+                                                                 1,012         1,012         1,012
+A spare of each type within reach          every register        40.5 um of    26.2 um of    24.8 um of
+                                                                 48 um         31.9 um       30.2 um
+Spare cells' area                          1% of the logic       0.42%         0.66%         0.62%
+========================================== ===================== ============= ============= =============
+
+Every target of 2.0 is met in both grades. Leakage and hold buffers bind
+only ``mrc``: at 833 ps the grade's leakage (0.677 mW) is above the 0.668 mW
+that ``mrc`` keeps, as the 1.2 reading expected of a faster grade (Design
+review, G4). ``signoff/pending`` lists the utilization of each grade and
+the placed slack of ``mrc_fast`` at the first floorplan, a bar of the plan
+rather than of 2.0.
+
+Changes from 1.2:
+
+- A second speed grade, ``mrc_fast``, from the same constraint files and
+  flow scripts: make's ``GRADE`` picks the grade, the constraints take the
+  period and setup uncertainty from ``MRC_GRADE``, and each grade builds in
+  ``build/GRADE`` and has its own sign-off configuration with its locked
+  limits. CI runs both grades through placement, their equivalence and the
+  early sign-off.
+- The clock script puts one root buffer at the clock entry, whose net drives
+  the three root gates, now ``ICGx5_ASAP7_75t_SL``, and the head buffer of
+  the ungated branch. The gates' insertion delay is about 25 ps at SS, and
+  the specification derives the enables' budget from it. The fabric tree's
+  delay chain ends no later than the core tree at FF.
+- ``make spare-reach`` measures a fix's reach on the grade's routed layout,
+  and the spare grid takes 49 sets in a checkerboard at a pitch of 26 um
+  (941 ps) or 25 um (833 ps).
+- Both grades take their pins from the 1.2 layout's places, scan ports
+  included, so they share every pin.
+- Scan chain 7 ends on a different synchronizer in each grade, and each
+  grade's sign-off configuration names its own crossing entry.
+- The ECO reads the constraints again once it has its extracted wires, so
+  that the port budgets count from the same register as at sign-off. Before
+  that, ``scan_in[3]`` kept +9.4 ps of hold in mode ``shift`` at FF in the
+  1.0625 GHz grade (run record Clock tree and spare grid for release 2.0).
+- ``make clock-report`` gives the root gates' insertion delay and their
+  enables' budget, and ``make path-classes`` sorts the worst paths of a stage
+  or of a sign-off run by cause.
+
+What was not run or checked is as for 1.2 below, with these changes:
+
+- The reach of a fix is now measured on the routed layouts, but still on
+  the flow's extraction, and the spare report measures the distance between
+  cell origins, not a routed detour. No metal-only fix has been made.
+- The mean clock arrival at SS fell from 293 ps to 228 ps (``mrc``) and
+  238 ps (``mrc_fast``). The ungated branch is levelled on placement
+  estimates and ends 12 to 20 ps before the gated branches once routed
+  (Design review, T3).
+- The restructures that the 1.2 reading proposed for 833 ps (a registered
+  root-gate enable, parallel metric compares, an exchange update per
+  possible winner, a merged gather) were not built, because the trial closed
+  those paths without them.
+- ``mrc_fast`` keeps +19.7 ps of setup at SS, and its placed slack at the
+  first floorplan (-66.9 ps) misses the plan's 5% bar (41.7 ps). The grade
+  closes at the tree stage and at sign-off.
+- Grade ``mrc_fast``'s timing models were read back against flat timing in
+  its own views; the two grades' models were not compared with each other.
+
 Release 1.2
 -----------
 
