@@ -4,7 +4,7 @@ Release note
 Release 2.0
 -----------
 
-Release 2.0 is the commit whose message begins "Release 2.0". It builds the
+Release 2.0 is commit ``a38a535``. It builds the
 block in two speed grades from the RTL of release 1.0, frozen at commit
 ``1918169``: ``mrc`` at 941 ps (1.0625 GHz) and ``mrc_fast`` at 833 ps
 (1.2 GHz), each with its own layout, sign-off configuration and views, and
@@ -19,8 +19,10 @@ commit.
 
 The recorded sign-off of each grade gives SIGNOFF PASS with the outline goal
 met, and the project's checks, the equivalence of the final netlist and the
-views pass in the same runs. ``make signoff`` on a fresh clone of the
-release commit has not been run yet. The utilization miss stays open and
+views pass in the same runs. ``make signoff`` on a fresh clone of
+``a38a535`` did so as well, with every recorded figure repeated and the
+final layouts of both grades the same bit for bit (run record Release 2.0
+rebuilt from a fresh clone). The utilization miss stays open and
 listed, with one row for each grade. The targets of 2.0, on sign-off's
 extraction in both modes:
 

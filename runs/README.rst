@@ -308,3 +308,13 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,882
      - Clock tree and spare grid for release 2.0
+   * - Release 2.0, clean rebuild
+     - ``a38a535``
+     - sign-off of both grades, from a fresh clone
+     - +29.6 (``mrc``), +19.7 (``mrc_fast``)
+     - 0
+     - +13.0 in both grades
+     - 29 and 23 edges, free tracks left
+     - 0
+     - 9,290 and 9,882
+     - Release 2.0 rebuilt from a fresh clone
