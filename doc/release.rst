@@ -14,8 +14,9 @@ made (run record Trial of the 1.2 GHz grade). The root clock gates now stand
 beside the root buffer at the clock entry, and each grade's spare grid
 follows a reach measured on its own routed layout (run record Clock tree and
 spare grid for release 2.0). Release 1.2 stays commit ``f741f75``, release
-1.1 ``e6f8a26`` and release 1.0 ``5872f27``, and each builds from its own
-commit.
+1.1 ``e6f8a26`` and release 1.0 ``5872f27``. Each was rebuilt from a fresh
+clone of its own commit when it was released; none of them was rebuilt again
+for 2.0.
 
 The recorded sign-off of each grade gives SIGNOFF PASS with the outline goal
 met, and the project's checks, the equivalence of the final netlist and the
