@@ -52,16 +52,27 @@ proc tree::center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each pin joins the leaf net of its old tree whose driver is nearest. The
-# tree builder sized that driver for registers alone, so it takes the given
-# strong buffer for the bank's pin.
+# Each pin gets a buffer of its own at the foot of its bank, below the pin,
+# fed from the net above the leaf of its old tree whose driver is nearest. So
+# the bank's clock wire is a few microns long and takes one pin, and the
+# buffer stands at the leaf's level of the tree, like the leaf that clocks
+# the registers. A bank pin joined to a register leaf itself put up to three
+# 25 fF pins and 55 um of wire on one leaf at the ends of the row, with 155 ps
+# of slew at SS (run record Trace of the end banks' read step).
 proc tree::attach {detached strong} {
-  set master [[ord::get_db] findMaster $strong]
+  set row_height [[[lindex [[flow::block] getRows] 0] getSite] getHeight]
+  # the register leaves, before the first bank buffer joins them
+  foreach pair $detached {
+    set net [lindex $pair 1]
+    if {![info exists leaves($net)]} {
+      set leaves($net) [tree::leaves $net]
+    }
+  }
   foreach pair $detached {
     lassign $pair iterm net
     lassign [tree::center $iterm] x y
     set best ""
-    foreach leaf [tree::leaves $net] {
+    foreach leaf $leaves($net) {
       set driver [scan::driver $leaf]
       lassign [tree::center $driver] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
@@ -70,14 +81,19 @@ proc tree::attach {detached strong} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    set driver [[scan::driver $best] getInst]
-    set was [[$driver getMaster] getName]
-    if {$was ne $strong} {
-      $driver swapMaster $master
+    set feed $best
+    set leaf_driver [[scan::driver $best] getInst]
+    if {[tree::is_repeater $leaf_driver]} {
+      set feed [[$leaf_driver findITerm A] getNet]
     }
-    puts [format "tree: %s on %s, %.1f um from its driver %s (was %s)" [[$iterm getInst] getName] \
-      [$best getName] [flow::um $best_distance] $strong $was]
+    set inst [$iterm getInst]
+    $iterm connect $feed
+    set foot [expr {[[$inst getBBox] yMin] - [flow::dbu $::bank_halo] - $row_height}]
+    set label [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+    insert_buffer -load_pins [list [tree::pin $iterm]] -buffer_cell $strong \
+      -buffer_name ${label}_clock -net_name ${label}_clock -location [list [flow::um $x] [flow::um $foot]]
+    puts [format "tree: %s on its own %s at its foot, fed from %s above %s (%.1f um from the pin)" \
+      [$inst getName] $strong [$feed getName] [$best getName] [flow::um $best_distance]]
   }
 }
 

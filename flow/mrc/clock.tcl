@@ -4,7 +4,7 @@
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5              ;# the layer that carries most of the tree
-set clock_bank_buffer BUFx12f_ASAP7_75t_L ;# drives a leaf that takes a bank's 25 fF clock pin
+set clock_bank_buffer BUFx12f_ASAP7_75t_L ;# drives one bank's 25 fF clock pin from the foot of the bank
 
 # TARGETS
 set clock_max_skew 30                ;# ps, the whole tree at SS
@@ -39,10 +39,11 @@ set setup_margin 5                   ;# ps
 set hold_margin_estimate 0           ;# ps, tree and routing stages
 set hold_margin 17                   ;# ps, ECO on extracted wires
 
-# The clock wires to the bank pins run up to 48 um from their leaf buffer,
-# and sign-off read them about 5 ps later than the flow's extraction. The ECO
-# repairs hold at the banks with this clock uncertainty, the clocks' own
-# 8 ps and those 5 ps.
+# When the bank pins hung on register leaves, up to 48 um from the leaf's
+# buffer, sign-off read their clock about 5 ps later than the flow's
+# extraction. Each pin now has a buffer of its own about 5 um away, and the
+# ECO still repairs hold at the banks with this clock uncertainty, the
+# clocks' own 8 ps and those 5 ps.
 set bank_hold_uncertainty 13         ;# ps
 
 # THRESHOLD RECOVERY
