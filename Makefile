@@ -269,6 +269,7 @@ signoff-grade: $(FINAL_GDS)
 	$(MAKE) equiv-final || echo equiv-final >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECKS_STAGE=final CHECKS_SPEF=$(BUILD)/final/$(BLOCK).spef || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) repair-report || echo repair-report >> $(SIGNOFF_FAILED)
+	$(MAKE) bank-trace || echo bank-trace >> $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff $(GRADE): failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "signoff $(GRADE): pass"
@@ -286,7 +287,8 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants once, then each grade through placement, its
-# equivalence and sign-off's early run, both grades side by side. Every step
+# equivalence, sign-off's early run, the floorplan check and the clock tree
+# with the slew at its bank clock pins, both grades side by side. Every step
 # runs, so that one report shows all that failed.
 CI_FAILED := build/ci.failed
 CI_GRADES := $(addprefix ci-,$(GRADES))
@@ -305,6 +307,8 @@ $(CI_GRADES): ci-%:
 	$(MAKE) GRADE=$* equiv || echo "equiv $*" >> $(CI_FAILED)
 	$(MAKE) GRADE=$* early || echo "early $*" >> $(CI_FAILED)
 	$(MAKE) GRADE=$* placement-check || echo "placement-check $*" >> $(CI_FAILED)
+	$(MAKE) GRADE=$* cts || echo "cts $*" >> $(CI_FAILED)
+	$(MAKE) GRADE=$* bank-clock CHECKS_STAGE=cts || echo "bank-clock $*" >> $(CI_FAILED)
 
 clean:
 	rm -rf $(BUILD)

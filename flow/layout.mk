@@ -59,7 +59,7 @@ picture: $(PLACE_PICTURE)
 # settings against the routing limits.
 placement-check: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(PLACE)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|PASS|utilization|chain)" $(PLACE)/check_floorplan.log; exit $$status
+	  > $(PLACE)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|PASS|utilization|chain|crossbar)" $(PLACE)/check_floorplan.log; exit $$status
 
 utilization: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) openroad -no_init -no_splash -exit scripts/utilization.tcl

@@ -133,6 +133,71 @@ if {$intruders > 10} {
   fail "keep-out: [expr {$intruders - 10}] more cells in channels or bank halos"
 }
 
+# CROSSBAR REGISTERS
+# A bank's request and read registers stand on the way from its channel
+# mouth (the middle of the pair's channel at the foot of the banks) to the
+# lanes: none lies farther from the mouth than the farthest lane register
+# that the step exchanges words with, the lane address registers for the
+# request registers and the gather registers for the read registers
+# (specification, Floorplan). A register beyond that has been pulled off its
+# path. Each bank's farthest register and its bound are printed.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+proc from_point {inst x y} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $::unit - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $::unit - $y)}]
+}
+set crossbar {}
+set partners(request) {}
+set partners(read) {}
+foreach inst [$top getInsts] {
+  set name [plain_name $inst]
+  if {[regexp {^u_crossbar\.bank\[(\d+)\]\.(request|read)_} $name -> bank kind]} {
+    dict lappend crossbar "$bank $kind" $inst
+  } elseif {[regexp {^u_crossbar\.gather\[\d+\]\.word} $name]} {
+    lappend partners(read) $inst
+  } elseif {[regexp {^lane\[\d+\]\.u_lane\.u_fetch\.rd_} $name]} {
+    lappend partners(request) $inst
+  }
+}
+foreach kind {request read} {
+  if {![llength $partners($kind)]} {
+    fail "crossbar: no lane registers for the $kind step"
+  }
+}
+set pair_index 0
+foreach {left right} $banks {
+  set mouth_x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $unit}]
+  set mouth_y [expr {[[$left getBBox] yMin] / double($unit)}]
+  foreach bank [list [expr {2 * $pair_index}] [expr {2 * $pair_index + 1}]] {
+    set line [format "crossbar: bank %2d" $bank]
+    foreach kind {request read} {
+      if {![dict exists $crossbar "$bank $kind"]} {
+        fail "crossbar: bank $bank has no $kind registers"
+        continue
+      }
+      set bound [tcl::mathfunc::max {*}[lmap inst $partners($kind) { from_point $inst $mouth_x $mouth_y }]]
+      set farthest 0
+      set far_name ""
+      foreach inst [dict get $crossbar "$bank $kind"] {
+        set distance [from_point $inst $mouth_x $mouth_y]
+        if {$distance > $farthest} {
+          set farthest $distance
+          set far_name [plain_name $inst]
+        }
+        if {$distance > $bound} {
+          fail [format "crossbar: %s stands %.1f um from its channel mouth, beyond the farthest lane register at %.1f um" \
+            [plain_name $inst] $distance $bound]
+        }
+      }
+      append line [format ", %s registers within %.1f um of the mouth (bound %.1f)" $kind $farthest $bound]
+    }
+    puts $line
+  }
+  incr pair_index
+}
+
 # PINS
 # Capture on the west, soft output on the east, all other signals on the
 # south. Supply pins are the straps of the top supply layer.

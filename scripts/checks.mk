@@ -18,9 +18,10 @@ CHECKS_SDC := constraints/mrc_func.sdc
 CHECKS_ENV = CHECK_DESIGN=$(CHECKS_DESIGN) CHECK_CLOCKS=$(CHECKS_CLOCKS) CHECK_SDC=$(CHECKS_SDC) \
   CHECK_SPEF='$(CHECKS_SPEF)'
 
-.PHONY: checks scan-shift xcheck bank-timing idle-power clock-report repair-report path-classes spare-reach
+.PHONY: checks scan-shift xcheck bank-timing bank-clock bank-trace idle-power clock-report repair-report path-classes \
+  spare-reach
 
-checks: scan-shift xcheck bank-timing idle-power latency
+checks: scan-shift xcheck bank-timing bank-clock idle-power latency
 
 # GATE-LEVEL MODELS
 # The netlist for simulation and the models of its cells, from the SS
@@ -106,6 +107,44 @@ $(BANK_TIMING)/pass: scripts/bank_timing.tcl FORCE
 	touch $@
 
 bank-timing: $(BANK_TIMING)/pass
+
+# BANK CLOCK PINS
+# The slew at each bank's clock pin at TT against sign-off's 60 ps bar for
+# ASAP7 clock pins, which sign-off applies to the registers' pins and not to
+# the macros'. It needs the clock tree, so it reads the cts or final stage:
+# at the final stage the parasitics of the last sign-off run where it left
+# them, else the flow's extraction; at the cts stage the estimate from the
+# placement. Each bank's driver and its distance are in
+# build/GRADE/checks/bank_clock.txt.
+BANK_CLOCK := $(CHECKS)/bank_clock
+BANK_CLOCK_LIMIT := 60
+BANK_CLOCK_SPEF = $(if $(filter final,$(CHECKS_STAGE)),$(if $(wildcard $(SIGNOFF_PARASITICS)/TT.spef),$(SIGNOFF_PARASITICS)/%s.spef,$(BUILD)/final/$(BLOCK).spef),$(CHECKS_SPEF))
+
+bank-clock: private FLOW_THREADS = $(CHECKS_THREADS)
+bank-clock:
+	@if [ "$(CHECKS_STAGE)" = place ]; then echo "bank clock: the placed design has no clock tree; give CHECKS_STAGE=cts or final"; exit 1; fi
+	mkdir -p $(BANK_CLOCK)
+	$(CHECKS_ENV) CHECK_SPEF='$(BANK_CLOCK_SPEF)' CHECK_REPORT=$(CHECKS)/bank_clock.txt CHECK_LIMIT=$(BANK_CLOCK_LIMIT) \
+	  $(ROUTER) scripts/bank_clock.tcl > $(BANK_CLOCK)/$(CHECKS_STAGE).log 2>&1; status=$$?; \
+	  grep "^FAIL\|^bank clock\|^Error" $(BANK_CLOCK)/$(CHECKS_STAGE).log; exit $$status
+
+# CROSSBAR TRACE
+# Where each bank's request and read registers and its clock driver stand,
+# and the worst read paths of the banks in BANK_TRACE_BANKS leg by leg, at SS
+# on the final layout and the parasitics of the last sign-off run where it
+# left them, in build/GRADE/checks/bank_trace.txt. A report; it judges
+# nothing, but fails where a figure cannot be taken.
+BANK_TRACE_BANKS := 0 1 8 16 17
+
+bank-trace: private FLOW_THREADS = $(CHECKS_THREADS)
+bank-trace:
+	mkdir -p $(CHECKS)/bank_trace
+	CHECK_DESIGN=$(BUILD)/final/$(BLOCK).odb CHECK_SDC=$(CHECKS_SDC) \
+	  CHECK_SPEF=$(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),$(SIGNOFF_PARASITICS)/SS.spef,$(BUILD)/final/$(BLOCK).spef) \
+	  CHECK_REPORT=$(CHECKS)/bank_trace.txt TRACE_BANKS="$(BANK_TRACE_BANKS)" \
+	  $(ROUTER) scripts/bank_trace.tcl > $(CHECKS)/bank_trace/trace.log 2>&1 \
+	  || { tail -20 $(CHECKS)/bank_trace/trace.log; exit 1; }
+	sed -n '1,24p' $(CHECKS)/bank_trace.txt
 
 # SPARE REACH
 # The reach of a metal-only fix at SS, from legs of the routed layout: the
