@@ -14,6 +14,7 @@
 set here [file dirname [info script]]
 source $here/../flow/lib/flow.tcl
 source $here/../flow/mrc/setup.tcl
+source $here/crossbar.tcl
 
 # The typical corner's Liberty, in the flavors and groups of the slow one.
 set corners {typical}
@@ -70,15 +71,10 @@ foreach name $banks {
   }
   set iterm [[$block findInst $name] findITerm clk]
   set net [$iterm getNet]
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    }
+  if {$net eq "NULL"} {
+    error "bank clock: $name/clk is not connected"
   }
-  if {$driver eq ""} {
-    error "bank clock: $name/clk has no driver"
-  }
+  set driver [net_driver $net]
   lassign [center [$iterm getBBox]] px py
   lassign [center [$driver getBBox]] dx dy
   puts $out [format "%-38s %6.1f %6.1f  %-40s %5d %5.1f" $name/clk $slew $arrival \

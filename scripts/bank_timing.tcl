@@ -152,19 +152,9 @@ if {$::env(CHECK_SPEF) ne ""} {
 puts "bank timing: $corner_name($corner) with parasitics $parasitics"
 
 # REGISTERS
-# Data pins of the registers, and the enable of the clock gate that synthesis
-# put on their clock pin, since a load enable is part of the step.
-proc capture_pins {cells} {
-  set pins [get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"]
-  foreach clock [get_pins -quiet -of_objects $cells -filter "lib_pin_name == CLK"] {
-    set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
-    set gate [get_cells -of_objects $driver]
-    if {[get_property [get_lib_cells -of_objects $gate] is_clock_gate]} {
-      lappend pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-    }
-  }
-  return [lsort -unique $pins]
-}
+# Data pins of the registers and the enables of their leaf clock gates
+# (capture_pins).
+source $here/crossbar.tcl
 
 set lane_address [get_cells -quiet {lane[*].u_lane.u_fetch.rd_*}]
 set gather [get_cells -quiet {u_crossbar.gather[*].word*}]

@@ -11,6 +11,7 @@
 set here [file dirname [info script]]
 source $here/../flow/lib/flow.tcl
 source $here/../flow/mrc/setup.tcl
+source $here/crossbar.tcl
 
 set corners {slow}
 flow::read_libraries
@@ -122,15 +123,7 @@ proc groups_of {bank} {
 proc bank_clock {bank} {
   set pin [get_pins "u_crossbar.bank\[$bank\].u_bank.u_ram/clk"]
   set net [net_of_pin $pin]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    error "bank trace: the clock of bank $bank has no driver"
-  }
+  set driver [net_driver $net]
   set sinks [expr {[llength [$net getITerms]] - 1}]
   lassign [center [[[ram_of $bank] findITerm clk] getBBox]] px py
   lassign [center [$driver getBBox]] dx dy
@@ -162,17 +155,6 @@ proc worst_path {from to} {
   return $worst
 }
 
-proc capture_pins {cells} {
-  set pins [get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"]
-  foreach clock [get_pins -quiet -of_objects $cells -filter "lib_pin_name == CLK"] {
-    set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
-    set gate [get_cells -of_objects $driver]
-    if {[get_property [get_lib_cells -of_objects $gate] is_clock_gate]} {
-      lappend pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-    }
-  }
-  return [lsort -unique $pins]
-}
 set gather_pins [capture_pins [get_cells -quiet {u_crossbar.gather[*].word*}]]
 if {![llength $gather_pins]} {
   error "bank trace: no gather registers"
@@ -276,7 +258,7 @@ foreach bank $::env(TRACE_BANKS) {
     }
     set start_pin [get_pins [dict get $l start_pin]]
     set start_net [net_of_pin $start_pin]
-    puts $out [format "  read register %s, %.1f um from the mouth" [$register getName] [from_mouth $bank $register]]
+    puts $out [format "  read register %s, %.1f um from the mouth" [string map {\\ {}} [$register getName]] [from_mouth $bank $register]]
     puts $out [format "  start net %s: routed %.1f um, load %.1f fF, slew %.1f ps at the start pin; the path's nets routed %.1f um" \
       [$start_net getName] [routed $start_net] [net_load [get_nets -of_objects $start_pin]] \
       [get_property $start_pin slew_max_rise] $length]

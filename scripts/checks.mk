@@ -115,7 +115,7 @@ bank-timing: $(BANK_TIMING)/pass
 # at the final stage the parasitics of the last sign-off run where it left
 # them, else the flow's extraction; at the cts stage the estimate from the
 # placement. Each bank's driver and its distance are in
-# build/GRADE/checks/bank_clock.txt.
+# build/GRADE/checks/bank_clock_STAGE.txt.
 BANK_CLOCK := $(CHECKS)/bank_clock
 BANK_CLOCK_LIMIT := 60
 BANK_CLOCK_SPEF = $(if $(filter final,$(CHECKS_STAGE)),$(if $(wildcard $(SIGNOFF_PARASITICS)/TT.spef),$(SIGNOFF_PARASITICS)/%s.spef,$(BUILD)/final/$(BLOCK).spef),$(CHECKS_SPEF))
@@ -124,7 +124,7 @@ bank-clock: private FLOW_THREADS = $(CHECKS_THREADS)
 bank-clock:
 	@if [ "$(CHECKS_STAGE)" = place ]; then echo "bank clock: the placed design has no clock tree; give CHECKS_STAGE=cts or final"; exit 1; fi
 	mkdir -p $(BANK_CLOCK)
-	$(CHECKS_ENV) CHECK_SPEF='$(BANK_CLOCK_SPEF)' CHECK_REPORT=$(CHECKS)/bank_clock.txt CHECK_LIMIT=$(BANK_CLOCK_LIMIT) \
+	$(CHECKS_ENV) CHECK_SPEF='$(BANK_CLOCK_SPEF)' CHECK_REPORT=$(CHECKS)/bank_clock_$(CHECKS_STAGE).txt CHECK_LIMIT=$(BANK_CLOCK_LIMIT) \
 	  $(ROUTER) scripts/bank_clock.tcl > $(BANK_CLOCK)/$(CHECKS_STAGE).log 2>&1; status=$$?; \
 	  grep "^FAIL\|^bank clock\|^Error" $(BANK_CLOCK)/$(CHECKS_STAGE).log; exit $$status
 
