@@ -318,3 +318,33 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,290 and 9,882
      - Release 2.0 rebuilt from a fresh clone
+   * - Trace of the end banks' read step, 2.0 layouts
+     - ``a38a535``
+     - read of both grades' final layouts on their 2.0 sign-off extraction
+     - step (c) +133.7 (``mrc_fast``, bank 1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Trace of the end banks' read step
+   * - 2.1 record, ``mrc``
+     - ``77c2e32``
+     - sign-off, ``mrc``
+     - +28.6
+     - 0
+     - +13.6
+     - 25 edges, free tracks left
+     - 0
+     - 9,311
+     - Trace of the end banks' read step
+   * - 2.1 record, ``mrc_fast``
+     - ``77c2e32``
+     - sign-off, ``mrc_fast``
+     - +26.5
+     - 0
+     - +15.0
+     - 23 edges, free tracks left
+     - 0
+     - 9,722
+     - Trace of the end banks' read step
