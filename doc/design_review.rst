@@ -8,7 +8,9 @@ second reading of the plan and the requirements later added cases R1 to R5.
 The fixes below are in the specification and the interface note. No
 requirement was eased. A third reading, of the 1.2 GHz grade's budgets
 against the release 1.2 layout, added cases G1 to G6, and the change to the
-clock tree that G5 led to had a reading of its own (cases T1 onward).
+clock tree that G5 led to had a reading of its own (cases T1 onward). A
+trace of the end banks' read step on the release 2.0 layouts added cases E1
+to E3.
 
 First reading
 -------------
@@ -77,7 +79,9 @@ First reading
      - serious
      - Facing pairs in R180 (left) and MX (right), so ``clk``, ``ce_in``,
        ``we_in`` and ``addr_in`` lie within 26 um of the channel mouth.
-     - floorplan check in CI (macro orientation); clock slew at sign-off
+     - floorplan check in CI (macro orientation); ``make bank-clock`` on
+       the tree stage in CI and on each grade's final layout, since
+       sign-off's clock slew check leaves the macros' pins out (E1)
    * - 8
      - With M6 only over the logic, each macro's current reaches M7 through
        M5 from the row's edge, about 25% of drop.
@@ -327,3 +331,56 @@ were kept.
      - The figures are restated from the rebuilt layouts in the run record
        Clock tree and spare grid for release 2.0.
      - that run record
+
+Trace of the end banks' read step
+---------------------------------
+
+In ``mrc_fast`` of release 2.0, step (c) of the read, from the SRAM's
+``rd_out`` to the bank read register, kept +275.3 ps on bank 0 and +133.7 ps
+on bank 1, where the other banks kept +298.8 ps or more. The trace read the
+worst paths of steps (c) and (d) of banks 0, 1, 8, 16 and 17 of both grades
+on sign-off's extraction, leg by leg, with the place of every crossbar
+register and of each bank's clock driver (run record Trace of the end banks'
+read step). Only cases that the measured paths showed are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each bank's clock pin joined the register leaf whose driver was
+       nearest. At the ends of the row no register leaf stands near the
+       mouth, so one leaf took the pins of banks 0 to 2 (or 15 to 17) with up
+       to 55 um of wire: 132.5 ps of slew at TT at bank 0 of ``mrc_fast``
+       and 86.4 ps in ``mrc``, against the 60 ps bar, and the SRAM's clock
+       55 ps later at SS than in the middle of the row, which step (c) lost.
+     - serious
+     - Each bank pin takes a buffer of its own at the foot of its bank, fed
+       from the net above its nearest register leaf.
+     - ``make bank-clock`` on the tree stage in CI and on each grade's final
+       layout with sign-off's extraction
+   * - E2
+     - Sign-off's clock slew check holds the 9,692 register clock pins of a
+       grade to 60 ps at TT and leaves the 18 bank clock pins out, so it
+       passed both 2.0 layouts.
+     - serious
+     - ``make bank-clock`` stands in for the bank pins; the item stays open
+       with a reason starting 'tool:' in the pending list.
+     - ``make bank-clock`` (seen to fail on both 2.0 layouts)
+   * - E3
+     - The specification placed the bank request and read registers at the
+       channel mouths. The timing-driven placer puts them on the way to the
+       lanes instead, up to 236 um from the mouth at the ends of the row,
+       and gives the long leg to the step with slack: bank 1's worst read
+       register in ``mrc_fast`` stood 194 um from its mouth, behind 300 um
+       of wire and three repeaters (300 ps against 79 ps in bank 8).
+     - minor
+     - The specification's floorplan section says where the registers
+       stand, and bounds their distance from the mouth by the farthest lane
+       register of their step.
+     - floorplan check in CI (crossbar registers)

@@ -26,8 +26,8 @@ Sign-off configuration     ``signoff/mrc.toml``         ``signoff/mrc_fast.toml`
 Bank power for IR          3.5 mW a bank                4.0 mW a bank
 Spare grid                 49 sets, reach 31.9 um       49 sets, reach 30.2 um
 Cells after synthesis      53,653                       55,571
-Mean ``clk`` arrival, SS   228 ps                       238 ps
-Workload power, SS         125.4 mW                     143.6 mW
+Mean ``clk`` arrival, SS   229 ps                       238 ps
+Workload power, SS         125.7 mW                     143.4 mW
 ========================== ============================ ============================
 
 The LEFs of the two grades have the same outline, pins and power straps;
@@ -83,13 +83,13 @@ Timing models
 ~~~~~~~~~~~~~
 
 Read back against flat timing of the same ports and constraints, the models
-of ``mrc`` agree within 2.21 ps at SS and 0.69 ps at FF, and those of
-``mrc_fast`` within 0.77 ps at SS and 0.52 ps at FF (Results, Timing
+of ``mrc`` agree within 2.49 ps at SS and 0.69 ps at FF, and those of
+``mrc_fast`` within 0.75 ps at SS and 0.51 ps at FF (Results, Timing
 models).
 
 - Time the models with propagated clocks. With ideal clocks the timer moves
   the block's clock pin earlier by the model's internal clock latency, which
-  is of the order of the mean clock arrival below (228 ps and
+  is of the order of the mean clock arrival below (229 ps and
   238 ps for ``clk`` at SS).
 - The setup and hold arcs of the models include the block's 5% derates, but
   the clock-to-output arcs do not, so the top must apply its own cell derate
@@ -138,12 +138,12 @@ the layout, and with 3.5 mW for every bank in ``mrc`` and 4.0 mW in
 ``mrc_fast``, which covers an idle bank's 0.129 mW at SS (Results, Idle-power
 ratio).
 
-The drop of the block's own grid at SS is at most 0.47% in ``mrc`` and
-0.69% (4.34 mV) in ``mrc_fast``, so the block takes less than a third
+The drop of the block's own grid at SS is at most 0.41% in ``mrc`` and
+0.35% (2.23 mV) in ``mrc_fast``, so the block takes less than a fifth
 of the 2.5% budget and leaves the rest to the SoC's grid above M8
 (``ir_drop.rpt`` of each grade). A sparser M8 grid raises the block's share.
-In the sign-off workload at SS the block draws 125.4 mW in ``mrc`` and
-143.6 mW in ``mrc_fast``, with the banks at their allowance.
+In the sign-off workload at SS the block draws 125.7 mW in ``mrc`` and
+143.4 mW in ``mrc_fast``, with the banks at their allowance.
 
 Clocks and resets
 -----------------
@@ -164,7 +164,7 @@ Port     Frequency   Notes
   input and 5 fF on every output. Capture inputs arrive 380 ps after the
   clock, the soft-output link takes 470 ps both ways, and the AHB ports take
   2.0 ns both ways, all counted from the mean arrival of the block's clock at
-  its registers. At SS that mean arrival is 228 ps on ``clk`` and 234 ps on
+  its registers. At SS that mean arrival is 229 ps on ``clk`` and 233 ps on
   ``hclk`` in ``mrc``, and 238 ps and 228 ps in ``mrc_fast``. The two
   clocks are close because a chain of buffers at the ``hclk`` port delays the
   fabric tree to the core tree's arrival, and ends no later than the core

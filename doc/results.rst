@@ -16,8 +16,8 @@ the same RTL, so the cycle counts are common to both, and every timed figure
 belongs to one grade's layout.
 
 Unless a section says otherwise, the figures come from the recorded sign-off
-of each grade in release 2.0 (``make signoff-grade GRADE=... SIGNOFF_ARGS=--record``
-on the layouts that commit ``1bfeb8a`` builds), where the project's checks run
+of each grade in release 2.1 (``make signoff-grade GRADE=... SIGNOFF_ARGS=--record``
+on the layouts that commit ``77c2e32`` builds), where the project's checks run
 on the final layout after the sign-off command. Reports are under
 ``build/GRADE``.
 
@@ -138,69 +138,94 @@ hold at FF, in ``mrc`` at 941 ps:
 Bank  \(a) address    \(b) request    \(c) SRAM       \(d) read       \(e) gather
       to request      to SRAM         to read         to gather       to sample
 ===== =============== =============== =============== =============== ===============
-0     192.2 / 92.2    495.6 / 23.0    515.7 / 219.6   139.7 / 90.3    210.9 / 25.0
-1     198.6 / 87.2    491.0 / 19.8    487.6 / 201.3   250.1 / 103.7   210.9 / 25.0
-2     166.6 / 77.7    543.0 / 20.7    492.1 / 219.2   304.3 / 80.2    210.9 / 25.0
-3     180.8 / 86.3    549.9 / 20.6    506.9 / 205.7   289.1 / 88.1    210.9 / 25.0
-4     129.5 / 95.1    580.3 / 18.6    536.0 / 193.7   293.3 / 84.4    210.9 / 25.0
-5     209.7 / 85.7    514.1 / 19.7    519.9 / 190.5   333.6 / 95.8    210.9 / 25.0
-6     216.8 / 84.0    596.2 / 19.6    581.3 / 181.2   240.9 / 96.6    210.9 / 25.0
-7     194.1 / 89.7    599.8 / 19.9    510.1 / 193.6   175.2 / 82.8    210.9 / 25.0
-8     246.7 / 68.2    547.9 / 20.3    577.2 / 190.5   221.5 / 77.1    210.9 / 25.0
-9     259.2 / 60.8    564.0 / 19.8    537.0 / 189.1   196.8 / 76.9    210.9 / 25.0
-10    259.2 / 62.3    575.6 / 20.4    525.4 / 191.1   129.1 / 80.2    210.9 / 25.0
-11    237.3 / 61.0    593.9 / 21.3    505.2 / 191.3   115.6 / 82.8    210.9 / 25.0
-12    265.9 / 49.6    564.0 / 20.0    539.3 / 193.0   113.4 / 75.2    210.9 / 25.0
-13    242.9 / 52.0    561.2 / 17.5    541.6 / 202.0   203.7 / 73.9    210.9 / 25.0
-14    260.1 / 55.3    507.0 / 18.0    474.2 / 220.5   227.9 / 74.5    210.9 / 25.0
-15    256.0 / 56.4    539.4 / 16.6    497.2 / 208.2   241.7 / 75.9    210.9 / 25.0
-16    280.0 / 50.7    521.3 / 19.0    466.7 / 210.9   206.3 / 81.5    210.9 / 25.0
-17    283.3 / 52.6    512.1 / 19.4    454.6 / 213.3   217.0 / 78.6    210.9 / 25.0
+0     189.1 / 85.9    515.1 / 18.2    535.2 / 189.8   139.6 / 92.3    224.1 / 25.1
+1     193.9 / 87.2    514.1 / 19.9    493.9 / 188.0   268.2 / 95.3    224.1 / 25.1
+2     161.8 / 75.2    542.2 / 20.3    484.5 / 208.1   306.0 / 83.6    224.1 / 25.1
+3     173.9 / 90.7    549.5 / 17.7    537.7 / 199.6   292.1 / 90.5    224.1 / 25.1
+4     162.7 / 88.2    585.5 / 19.2    550.1 / 185.7   270.7 / 90.1    224.1 / 25.1
+5     193.4 / 84.3    517.1 / 14.0    516.1 / 184.3   328.8 / 96.5    224.1 / 25.1
+6     202.1 / 82.0    602.4 / 20.4    569.5 / 179.1   301.7 / 92.4    224.1 / 25.1
+7     193.1 / 85.9    596.9 / 20.2    547.9 / 186.3   155.4 / 84.8    224.1 / 25.1
+8     246.3 / 62.8    558.3 / 21.9    593.3 / 176.9   250.4 / 78.9    224.1 / 25.1
+9     256.1 / 60.9    574.3 / 20.1    539.1 / 183.0   228.2 / 75.1    224.1 / 25.1
+10    262.2 / 58.2    595.5 / 19.9    561.7 / 188.8   141.3 / 81.9    224.1 / 25.1
+11    244.5 / 63.2    598.0 / 19.1    543.7 / 180.5   139.5 / 80.3    224.1 / 25.1
+12    258.8 / 52.4    564.1 / 21.0    523.0 / 195.7   164.1 / 77.5    224.1 / 25.1
+13    232.7 / 54.2    574.4 / 16.6    514.7 / 197.3   197.3 / 75.6    224.1 / 25.1
+14    252.5 / 56.9    542.5 / 18.7    474.4 / 212.5   241.2 / 76.1    224.1 / 25.1
+15    249.9 / 58.8    529.5 / 16.2    500.7 / 199.5   245.7 / 71.9    224.1 / 25.1
+16    262.6 / 53.5    527.0 / 17.0    480.4 / 193.9   216.8 / 81.9    224.1 / 25.1
+17    266.8 / 49.9    516.9 / 18.4    505.9 / 210.1   210.9 / 78.6    224.1 / 25.1
 ===== =============== =============== =============== =============== ===============
 
 Steps (b) and (c) time the SRAM through its typical-only view, with the 10%
 derate of the constraints, so their figures are estimates. Every bank feeds
 the same lane gather registers, so (e) is the same in every row.
 
-All 90 steps have positive slack at both corners. The least setup slack, +113.4 ps, is from ``read_lane[1]`` of bank 12 to the enable of the leaf clock gate of lane 1's word register in the gather (step d). The least hold slack, +16.6 ps at FF, is from ``request_addr[6]`` of bank 15 to ``addr_in[6]`` of its SRAM. Release 1.2 had +106.5 ps and +17.2 ps on the same steps.
+All 90 steps have positive slack at both corners. The least setup slack,
++139.5 ps, is from ``read_lane[2]`` of bank 11 to the enable of the leaf
+clock gate of lane 2's word register in the gather (step d). The least hold
+slack, +14.0 ps at FF, is from ``request_addr[9]`` of bank 5 to
+``addr_in[9]`` of its SRAM. Release 2.0 had +113.4 ps and +16.6 ps on the
+same steps.
 
 In ``mrc_fast`` at 833 ps, all 90 steps have positive slack at both corners
 as well, in the recorded sign-off of that grade. The least setup slack is
-+40.6 ps, on the gather step (d) of bank 12 (``read_lane[1]`` to the clock
-gate of the lane word), and the address step (a) keeps at least +65.1 ps.
-The least hold slack is +14.8 ps at FF, on the request step (b) from a bank's
-request register to its SRAM. By bank, in ps, setup at SS / hold at FF:
++49.9 ps, on the address step (a) of bank 16 (``rd_bank[3]`` of lane 2 to
+the clock gate of the bank's request registers), and the gather step (d)
+keeps at least +53.1 ps (bank 13). The least hold slack is +15.0 ps at FF,
+on the request step (b) from ``request_addr[9]`` of bank 2 to its SRAM. By
+bank, in ps, setup at SS / hold at FF:
 
 ===== =============== =============== =============== =============== ===============
 Bank  \(a) address    \(b) request    \(c) SRAM       \(d) read       \(e) gather
       to request      to SRAM         to read         to gather       to sample
 ===== =============== =============== =============== =============== ===============
-0     149.0 / 76.6    318.3 / 14.8    275.3 / 230.8   161.2 / 86.7    81.7 / 27.4
-1     84.6 / 72.7     348.5 / 17.8    133.7 / 232.6   154.9 / 72.4    81.7 / 27.4
-2     127.8 / 73.6    442.0 / 21.4    405.2 / 204.3   174.9 / 63.4    81.7 / 27.4
-3     113.2 / 75.9    445.2 / 20.6    391.6 / 202.1   121.6 / 75.7    81.7 / 27.4
-4     92.9 / 75.0     458.7 / 20.7    429.5 / 185.9   153.1 / 79.7    81.7 / 27.4
-5     115.2 / 72.7    444.7 / 21.4    433.9 / 194.3   182.8 / 75.3    81.7 / 27.4
-6     164.5 / 66.4    498.2 / 20.8    421.6 / 192.9   107.5 / 79.8    81.7 / 27.4
-7     177.0 / 65.3    491.4 / 19.5    433.5 / 183.3   124.9 / 65.3    81.7 / 27.4
-8     134.1 / 62.0    476.1 / 20.8    457.6 / 183.3   155.1 / 53.0    81.7 / 27.4
-9     185.3 / 62.8    453.6 / 21.3    428.7 / 188.3   203.6 / 73.7    81.7 / 27.4
-10    116.8 / 69.8    491.6 / 20.1    434.5 / 189.1   54.3 / 74.8     81.7 / 27.4
-11    81.1 / 72.4     483.5 / 21.3    423.5 / 184.1   69.4 / 78.7     81.7 / 27.4
-12    109.7 / 69.6    475.8 / 21.5    398.3 / 201.0   40.6 / 49.3     81.7 / 27.4
-13    98.5 / 71.6     456.6 / 22.6    430.7 / 200.0   62.3 / 78.0     81.7 / 27.4
-14    119.3 / 61.1    454.1 / 18.3    400.9 / 200.2   178.5 / 53.7    81.7 / 27.4
-15    132.5 / 67.7    432.6 / 19.4    385.0 / 202.5   180.2 / 61.3    81.7 / 27.4
-16    65.1 / 29.1     311.5 / 22.6    363.7 / 233.9   175.6 / 59.0    81.7 / 27.4
-17    180.7 / 70.6    298.8 / 42.6    308.8 / 189.4   175.4 / 71.1    81.7 / 27.4
+0     153.4 / 77.0    455.0 / 18.3    328.2 / 196.7   153.2 / 86.9    95.2 / 26.8
+1     90.3 / 77.0     429.4 / 16.9    318.8 / 209.9   145.7 / 71.7    95.2 / 26.8
+2     146.2 / 74.5    443.7 / 15.0    429.8 / 199.7   158.8 / 66.6    95.2 / 26.8
+3     142.1 / 76.4    407.9 / 20.9    422.3 / 196.8   129.2 / 75.2    95.2 / 26.8
+4     166.3 / 74.4    438.4 / 20.8    433.5 / 182.8   161.4 / 79.7    95.2 / 26.8
+5     154.2 / 78.7    440.7 / 21.1    441.4 / 184.2   180.2 / 74.8    95.2 / 26.8
+6     174.8 / 74.3    507.3 / 19.6    472.0 / 180.1   130.1 / 78.6    95.2 / 26.8
+7     195.1 / 70.1    491.4 / 20.3    427.3 / 181.9   95.4 / 57.2     95.2 / 26.8
+8     163.7 / 62.2    501.5 / 21.0    449.4 / 177.0   164.9 / 53.0    95.2 / 26.8
+9     200.5 / 64.7    475.6 / 22.2    440.6 / 179.6   166.2 / 65.3    95.2 / 26.8
+10    132.5 / 69.8    488.6 / 20.4    425.2 / 179.3   61.3 / 73.2     95.2 / 26.8
+11    106.8 / 73.0    490.4 / 20.7    444.2 / 175.9   76.4 / 78.0     95.2 / 26.8
+12    139.8 / 69.1    464.1 / 21.1    439.7 / 193.9   56.6 / 45.2     95.2 / 26.8
+13    131.9 / 71.6    460.2 / 22.2    378.3 / 185.5   53.1 / 70.6     95.2 / 26.8
+14    136.3 / 62.3    459.5 / 20.7    409.6 / 201.2   189.9 / 51.3    95.2 / 26.8
+15    140.8 / 66.7    379.9 / 21.6    426.7 / 204.8   189.0 / 58.1    95.2 / 26.8
+16    49.9 / 30.2     404.5 / 20.0    333.1 / 221.6   157.9 / 74.5    95.2 / 26.8
+17    186.8 / 70.9    410.8 / 20.7    302.1 / 190.9   118.5 / 69.1    95.2 / 26.8
 ===== =============== =============== =============== =============== ===============
 
-Step (c) of banks 0 and 1 keeps 275.3 and 133.7 ps, where the other banks
-keep 300 ps or more, and ``mrc`` keeps 454.6 ps or more on every bank. The
-cause was not traced. The gather step keeps +40.6 ps at 833 ps, against the +2 ps that the
-release 1.2 layout's slack less 108 ps had suggested (Design review, G3),
-because the grade's layout is repaired for its own period from placement
-on.
+Steps (c) and (d) of the banks at the ends of the row keep less than those
+of the middle banks in both grades, for one cause: the timing-driven placer
+puts each bank's request and read registers on the way from its channel
+mouth to the lanes under the centre of the row (Lochinver-MRC
+specification, Floorplan), and toward the ends of the row that way is up
+to 250 um long. Bank 1's worst step (c) in ``mrc_fast`` runs 233 um of
+wire from ``rd_out`` through two repeaters to a read register 81 um from
+the mouth (+318.8 ps), where bank 8's runs 160 um straight to a register
+15 um from it (+449.4 ps). Step (d) of the end banks carries the rest of
+the way and keeps +118.5 to +157.9 ps at banks 0, 1, 16 and 17.
+
+In release 2.0, step (c) of ``mrc_fast`` kept +275.3 ps on bank 0 and
++133.7 ps on bank 1. Besides the read registers' place, the SRAM's clock
+there came 55 to 57 ps late with 153 to 155 ps of slew at SS, from a
+register leaf 49 to 55 um away that also clocked the next banks; and bank
+1's worst read register stood 194 um from its mouth behind 300 um of wire
+and three slow repeaters. Each bank's clock pin now has a buffer of its own
+at the foot of its bank (22 ps of slew at TT, 28 to 30 ps at SS), which
+took the end banks' step (c) to +302.1 ps and more (run record Trace of the
+end banks' read step). The end banks' SRAM clock still arrives 21 to 30 ps
+after bank 8's at SS, since the net above their leaf runs out to the end of
+the row. The gather step keeps +53.1 ps at 833 ps, against the +2 ps that
+the release 1.2 layout's slack less 108 ps had suggested (Design review,
+G3), because the grade's layout is repaired for its own period from
+placement on.
 
 Idle-power ratio
 ----------------
@@ -249,11 +274,11 @@ Group              Idle                       Pass
 ------------------ -------------------------- --------------------------
 \                  Dynamic  Leakage  Total    Dynamic  Leakage  Total
 ================== ======== ======== ======== ======== ======== ========
-Sequential         0.160    0.136    0.296    8.966    0.123    9.090
-Combinational      0.088    0.166    0.254    9.135    0.193    9.327
-Clock              0.587    0.121    0.708    6.562    0.108    6.671
-Standard cells     0.834    0.423    1.258    24.663   0.424    25.088
-Macros, apart      0.000    2.320    2.320    51.814   2.320    54.134
+Sequential         0.159    0.153    0.312    9.116    0.136    9.252
+Combinational      0.086    0.202    0.288    9.370    0.226    9.596
+Clock              0.586    0.123    0.709    6.668    0.109    6.777
+Standard cells     0.831    0.477    1.308    25.154   0.471    25.625
+Macros, apart      0.000    2.320    2.320    51.815   2.320    54.135
 ================== ======== ======== ======== ======== ======== ========
 
 ``mrc_fast`` at 833 ps:
@@ -263,30 +288,30 @@ Group              Idle                       Pass
 ------------------ -------------------------- --------------------------
 \                  Dynamic  Leakage  Total    Dynamic  Leakage  Total
 ================== ======== ======== ======== ======== ======== ========
-Sequential         0.181    0.256    0.437    11.532   0.221    11.753
-Combinational      0.109    0.284    0.393    11.533   0.330    11.863
-Clock              0.790    0.141    0.931    8.698    0.126    8.824
-Standard cells     1.081    0.681    1.762    31.763   0.677    32.440
-Macros, apart      0.000    2.320    2.320    58.534   2.320    60.854
+Sequential         0.178    0.243    0.421    11.090   0.211    11.301
+Combinational      0.101    0.286    0.387    11.422   0.335    11.756
+Clock              0.791    0.143    0.934    8.777    0.127    8.903
+Standard cells     1.071    0.671    1.742    31.288   0.672    31.961
+Macros, apart      0.000    2.320    2.320    58.540   2.320    60.860
 ================== ======== ======== ======== ======== ======== ========
 
-The ratio is 1.258 / 25.088 mW = 5.0% in ``mrc`` and 1.762 / 32.440 mW = 5.4% in
-``mrc_fast``, against the specification's 15%. Leakage is 34%
+The ratio is 1.308 / 25.625 mW = 5.1% in ``mrc`` and 1.742 / 31.961 mW = 5.5% in
+``mrc_fast``, against the specification's 15%. Leakage is 36%
 and 39% of the idle standard-cell power, and clock gating cannot reach it.
 Leakage is nearly the same in both windows, so the idle figure of each grade
 follows its leakage and its clock network, and the pass figure its clock
 rate.
 
 The clock network (the clock tree buffers and the clock gates) takes
-0.708 mW in ``mrc`` and 0.931 mW in ``mrc_fast`` in idle, which is
-56% and 53% of the idle standard-cell power. In the pass it
-is 27% of standard-cell power in both grades.
+0.709 mW in ``mrc`` and 0.934 mW in ``mrc_fast`` in idle, which is
+54% of the idle standard-cell power in both grades. In the pass it
+is 26% and 28% of standard-cell power.
 
 What keeps switching in idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In idle 989 cells switch in ``mrc``, for 0.835 mW of dynamic power, and
-1,007 cells in ``mrc_fast``, for 1.081 mW. The report gives it by module. A
+In idle 979 cells switch in ``mrc``, for 0.831 mW of dynamic power, and
+984 cells in ``mrc_fast``, for 1.071 mW. The report gives it by module. A
 cell of the RTL hierarchy counts for its module, and the cells that
 synthesis and the layout added outside it (clock tree, leaf clock gates,
 port and hold buffers, logic) are shared among the modules whose cells they
@@ -296,12 +321,12 @@ uW:
 ================== ====== ============ ======= ================= =======
 Module             Cells  ``mrc``, uW  Share   ``mrc_fast``, uW  Share
 ================== ====== ============ ======= ================= =======
-``u_control``      126    262.4        31.4%   284.5             26.3%
-``u_capture``      48     225.8        27.1%   325.7             30.1%
-``u_cdc``          20     170.7        20.5%   284.2             26.3%
-``u_ahb_slave``    304    157.0        18.8%   161.7             15.0%
-``u_reset_sync``   2      9.7          1.2%    14.5              1.3%
-root gates (3)     3      9.0          1.2%    10.2              0.9%
+``u_control``      126    262.3        31.6%   282.3             26.4%
+``u_capture``      48     223.5        26.9%   317.1             29.6%
+``u_cdc``          20     170.2        20.5%   285.2             26.6%
+``u_ahb_slave``    304    156.4        18.8%   161.6             15.1%
+``u_reset_sync``   2      9.8          1.2%    14.4              1.3%
+root gates (3)     3      9.0          1.1%    10.2              1.0%
 ================== ====== ============ ======= ================= =======
 
 No register changes its value in idle (sequential switching power is
@@ -312,7 +337,7 @@ No register changes its value in idle (sequential switching power is
   the capture input register, the synchronizers and the reset synchronizer,
   which are on the ungated clock by design, and to the leaf gates behind
   that branch. The largest single cells are buffers of the ungated branch:
-  its first buffer and its leaf buffers take 14 to 20 uW each in both
+  its first buffer and its leaf buffers take 14 to 21 uW each in both
   grades. The configuration shadow in ``u_cdc`` sits behind leaf gates, so
   only their clock pins and the tree to them switch, which is why ``u_cdc``
   has 20 registers switching but most of its power shared.
@@ -352,15 +377,15 @@ their clock at 115 to 146 ps at SS. Figures at SS unless stated, in ps:
 ==================================== ============== ==============
 Figure                               ``mrc``        ``mrc_fast``
 ==================================== ============== ==============
-Root gates' insertion delay, SS      24.8 to 25.0   24.7 to 24.9
+Root gates' insertion delay, SS      24.7 to 25.0   24.7 to 24.9
 Root gates' insertion delay, FF      14.6 to 14.9   14.6 to 14.9
-``clk`` at the registers, mean       225.8          235.9
-``clk`` at the registers, spread     61.5           84.6
-``clk`` at the banks, mean           230.2          243.6
-``hclk`` at the registers, mean      233.2          228.9
-Bank gate enable: slack, budget      +30.9, 669.3   +32.5, 555.6
-Lane gate enable: slack, budget      +31.0, 669.2   +32.8, 555.3
-Back-end gate enable: slack, budget  +51.8, 675.0   +31.5, 570.4
+``clk`` at the registers, mean       226.0          234.9
+``clk`` at the registers, spread     53.0           41.6
+``clk`` at the banks, mean           223.1          224.3
+``hclk`` at the registers, mean      231.2          228.4
+Bank gate enable: slack, budget      +37.0, 663.9   +34.8, 547.2
+Lane gate enable: slack, budget      +32.8, 662.9   +33.1, 547.5
+Back-end gate enable: slack, budget  +67.2, 676.2   +30.1, 569.9
 ==================================== ============== ==============
 
 The gates' insertion delay is the root buffer and its short net, and it is
@@ -368,15 +393,24 @@ the same in both grades. The enable budget is the period less the launch
 register's clock arrival minus the gate's, less the gate's setup and the
 setup uncertainty, as the specification derives it. The enable paths keep
 more than 30 ps in both grades. Sign-off, with its own extraction and the
-whole of OCV, reads +29.6 ps (banks, the grade's worst setup path), +31.1 ps (lanes) and +42.6 ps (back end) in ``mrc`` and +39.0 ps (lanes),
-+39.4 ps (banks) and +36.8 ps (back end) in ``mrc_fast``.
+whole of OCV, reads +42.6 ps (banks), +34.9 ps (lanes) and +62.6 ps (back
+end) in ``mrc`` and +35.8 ps (banks), +33.5 ps (lanes) and +33.3 ps (back
+end) in ``mrc_fast``; neither grade's worst setup path is now a gate
+enable.
+
+The bank clock pins are the tree's macro sinks, each behind a buffer of its
+own at the foot of its bank (Lochinver-MRC specification, Clock gating and
+idle power). ``make bank-clock`` reads their slew at TT on sign-off's
+extraction: at most 22.2 ps in ``mrc`` and 22.4 ps in ``mrc_fast``, against
+the 60 ps bar (report ``build/GRADE/checks/bank_clock_final.txt``). In
+release 2.0 they had up to 86.4 ps and 132.5 ps.
 
 The mean ``clk`` arrival at the registers fell from 293 ps in release 1.2
-to 228 ps in ``mrc`` and 238 ps in ``mrc_fast`` at SS (sign-off's
+to 229 ps in ``mrc`` and 238 ps in ``mrc_fast`` at SS (sign-off's
 figures, which count from the port). The clock network's power in the
-workload's pass, at SS, is 6.671 mW in ``mrc`` against 8.474 mW in
-release 1.2, and 8.824 mW in ``mrc_fast``. In idle it is 0.708 mW
-against 0.753 mW in 1.2, and 0.931 mW in ``mrc_fast``. The ungated branch
+workload's pass, at SS, is 6.777 mW in ``mrc`` against 8.474 mW in
+release 1.2, and 8.903 mW in ``mrc_fast``. In idle it is 0.709 mW
+against 0.753 mW in 1.2, and 0.934 mW in ``mrc_fast``. The ungated branch
 now starts from a head buffer of its own at the clock entry and runs
 through idle, where in 1.2 the idle clock shared the buffers above the
 gates.
@@ -390,8 +424,8 @@ port arcs are timed against flat timing of the same ports on the final
 database with the flow's extraction. Both sides take the same copies of the
 functional constraints without ``set_driving_cell`` (``make views``, reports
 ``build/GRADE/views/model_compare_SS.txt`` and ``model_compare_FF.txt``).
-The ``mrc_fast`` figures come from ``make`` of those two reports on the
-layout of its recorded sign-off. Figures are in ps from the clock edge at
+The figures of both grades come from ``make views`` in their recorded
+sign-off of release 2.1. Figures are in ps from the clock edge at
 the block's port, with no input slew and the 5 fF load of the constraints.
 The largest difference of each group, model less flat:
 
@@ -399,23 +433,23 @@ The largest difference of each group, model less flat:
 Group             Ports Check ``mrc`` SS ``mrc`` FF ``mrc_fast`` SS ``mrc_fast`` FF
 ================= ===== ===== ========== ========== =============== ===============
 Capture inputs    39    setup +0.01      +0.01      +0.01           +0.01
-Capture inputs    39    hold  +0.01      +0.01      0.00            0.00
+Capture inputs    39    hold  0.00       +0.01      0.00            0.00
 Soft-output ready 1     setup 0.00       0.00       0.00            0.00
-Soft-output ready 1     hold  0.00       +0.07      0.00            0.00
-Soft outputs      15    late  -0.53      +0.36      +0.67           +0.24
-Soft outputs      15    early -0.67      -0.23      -0.01           -0.17
-AHB inputs        52    setup +2.21      +0.50      +0.43           +0.20
-AHB inputs        52    hold  -0.01      +0.01      -0.01           +0.01
-AHB read data     32    late  +0.86      +0.69      +0.77           +0.52
-AHB read data     32    early -0.59      -0.20      -0.61           -0.24
-AHB response      2     late  +0.16      +0.20      +0.31           +0.20
-AHB response      2     early -0.74      -0.34      -0.47           0.00
-Core reset        1     setup -0.01      0.00       0.00            0.00
-Scan inputs       8     setup 0.00       -0.01      0.00            0.00
-Scan outputs      8     late  +0.63      +0.40      +0.59           +0.36
-Scan outputs      8     early -0.46      -0.23      -0.31           -0.25
+Soft-output ready 1     hold  +0.01      +0.05      0.00            0.00
+Soft outputs      15    late  -0.61      +0.35      +0.52           +0.27
+Soft outputs      15    early -0.57      -0.27      -0.03           -0.11
+AHB inputs        52    setup +2.49      +0.53      +0.46           +0.20
+AHB inputs        52    hold  -0.01      -0.01      +0.01           0.00
+AHB read data     32    late  +0.86      +0.69      +0.75           +0.51
+AHB read data     32    early -0.80      -0.27      -0.73           -0.19
+AHB response      2     late  +0.16      +0.28      +0.31           +0.20
+AHB response      2     early -0.74      -0.35      -0.47           0.00
+Core reset        1     setup 0.00       0.00       0.00            0.00
+Scan inputs       8     setup 0.00       -0.01      +0.01           -0.01
+Scan outputs      8     late  +0.63      +0.37      +0.58           +0.24
+Scan outputs      8     early -0.46      -0.23      -0.30           -0.23
 ================= ===== ===== ========== ========== =============== ===============
 
-Every difference lies within 2.21 ps in ``mrc`` and 0.77 ps in ``mrc_fast``. The largest, in ``mrc`` at SS, is the setup of ``htrans[1]``, as in release 1.2: it meets ``hready`` in one gate ahead of the AHB phase registers, and the cause was not traced further. Apart from it, the differences stay within 0.9 ps, of the size of the interpolation between the model's load points; the largest at FF are the AHB read data's late arcs (``hrdata[2]``, +0.69 ps, and ``hrdata[31]``, +0.52 ps). ``scan_en``, held in each mode, and ``htrans[0]``, which is not
+Every difference lies within 2.49 ps in ``mrc`` and 0.75 ps in ``mrc_fast``. The largest, in ``mrc`` at SS, is the setup of the AHB inputs, at ``hready``; in release 2.0 it was 2.21 ps at ``htrans[1]``, which meets ``hready`` in one gate ahead of the AHB phase registers, and the cause was not traced further. Apart from it, the differences stay within 0.9 ps, of the size of the interpolation between the model's load points; the largest at FF are the AHB read data's late arcs (+0.69 ps in ``mrc`` and +0.51 ps in ``mrc_fast``). ``scan_en``, held in each mode, and ``htrans[0]``, which is not
 read, have no arc on either side. The comparison covers only the zero-slew
 point and the 5 fF load.

@@ -417,9 +417,9 @@ to its sample register:
 Cycle Register                                       Where
 ===== ============================================== =========================
 1     lane address register                          lane
-2     bank request register, after the owner select  channel mouth of the bank
+2     bank request register, after the owner select  between the bank and the lanes
 3     SRAM access                                    macro
-4     bank read register                             channel mouth
+4     bank read register                             between the bank and the lanes
 5     lane gather register, after an AND-OR of 18    lane
 6     sample register, after the parity check        lane
 ===== ============================================== =========================
@@ -484,13 +484,28 @@ tree). An enable is launched by a register on a gated tree, after that
 tree's whole depth, while the gate takes its clock at the entry. The budget
 of an enable path is therefore the period less the launch register's clock
 arrival minus the gate's, less the gate's setup and the setup uncertainty.
-With launch registers at 233 ps (941 ps) and 244 ps (833 ps) at SS on the
-final layouts, that leaves 669 ps and 556 ps for the register's output, the
-OR of the busy terms and the wire to the entry (Results, Clock tree). The
+With launch registers at 240 ps (941 ps) and 244 ps (833 ps) at SS on the
+release 2.1 layouts, that leaves 664 ps and 547 ps for the register's output,
+the OR of the busy terms and the wire to the entry (Results, Clock tree). The
 control logic, the capture input register, the
 synchronizers and the configuration shadow stay on the ungated clock.
 Synthesis infers leaf gates for register groups with enables. Every clock
 gate's test enable is ``scan_en``.
+
+The banks' clock pins leave the bank tree while the builder builds it, since
+it would give the macros a tree of their own, clocked ahead of the registers
+that talk to them. Each pin then takes a buffer of its own
+(``BUFx12f_ASAP7_75t_L``) at the foot of its bank, right below the pin, fed
+from the net above the register leaf whose driver is nearest to the pin, so
+that the buffer stands at a leaf's depth in the tree and its wire to the pin
+is about 5 um long. The pin's slew at TT is held to 60 ps, sign-off's bar
+for ASAP7 clock pins, by ``make bank-clock``, because sign-off holds the
+registers' clock pins to that bar and leaves the macros' pins out. In
+release 2.0 each bank pin joined the nearest register leaf itself. At the
+ends of the row, where no register leaf stands near the mouth, one leaf took
+up to three bank pins and 55 um of wire, and the pin of bank 0 in
+``mrc_fast`` had 132 ps of slew at TT and its clock 55 ps later at SS than
+the banks in the middle of the row.
 
 Scan
 ----
@@ -516,13 +531,45 @@ limit. The macros cannot turn by 90 degrees, because their supply stripes are
 on M4 and the fins and poly keep one direction.
 
 The channels are blocked for standard cells, since rows narrower than 14 um
-get no taps. The bank request and read registers, the per-bank clock gates
-and the hold buffers of the macro inputs are placed at the channel mouths.
+get no taps. Each bank's clock pin has a buffer of its own at the foot of
+the bank, right below the pin, so that the pin's wire is a few microns long
+and takes one 25 fF pin (Clock gating and idle power).
+
+Crossbar registers
+~~~~~~~~~~~~~~~~~~
+
+A pair's channel mouth is the middle of its channel at the foot of the
+banks. The bank request and read registers are not fixed at the mouths. The
+timing-driven placer puts each on the way from its bank's mouth to the lanes
+under the centre of the row, and the place it takes shares the wire between
+the two steps that meet at the register: the request register between the
+lane address (step a) and the SRAM inputs (b), the read register between
+the SRAM output (c) and the gather into the lanes (d) (Results, Flat
+timing). Near the centre of the row the lanes are close: the registers of
+banks 6 to 9 stand a median of 10 to 23 um from the mouth. Toward the ends
+of the row the way is up to 250 um long, and the registers spread along it.
+In the layouts of releases 2.0 and 2.1, which share their placement, the
+read registers of banks 0, 1, 16 and 17 stand a median of 89 to 154 um from
+the mouth, and the farthest request register of bank 16 in ``mrc_fast``
+236 um. The leaf clock gates that synthesis puts on the registers stand
+with the registers they clock. The farthest cell that drives an SRAM input,
+hold buffers among them, stands up to 190 um from the mouth at the ends of
+the row and within 27 um of it in banks 6 to 11. The run record Trace of
+the end banks' read step gives the figures bank by bank.
+
+A register on the way from the mouth to a lane register stands no farther
+from the mouth than that lane register. So no request register stands
+farther from its bank's mouth than the farthest lane address register, and
+no read register farther than the farthest gather register, each measured
+from the same mouth. A register beyond that has been pulled off its path,
+by a later step or a detour. The floorplan check in CI holds every request
+and read register of the placed design to this bound and prints, bank by
+bank, the farthest register and its bound.
 
 The logic band under the banks is placed without fences. The placer gathers
 it under the centre of the bank row, where the crossbar reaches every bank.
-The crossbar's request and read registers line the bank row, the four lanes
-lie under its centre with the combiner, the equalizer and the AHB slave,
+The crossbar's request and read registers stand between the bank row and
+the lanes, as above, the four lanes lie under its centre with the combiner, the equalizer and the AHB slave,
 crossing and control between them, the detector fills the south centre, and
 the output FIFO stands east of it. The capture registers are spread along
 the bank row and through the lanes. The capture pins are on the west edge,

@@ -158,7 +158,7 @@ Change
   its own (``BUFx12f_ASAP7_75t_L``) at the foot of its bank, right below the
   pin, fed from the net above its nearest register leaf, so that the buffer
   stands at a leaf's depth and its wire is about 5 um long.
-- Checks (commit ``3ad8851``): ``make bank-clock`` holds every bank clock
+- Checks (commits ``3ad8851`` and ``c741d75``): ``make bank-clock`` holds every bank clock
   pin to 60 ps at TT, in ``make checks`` on the final layout with sign-off's
   extraction and in CI on the tree stage with the placement's estimate.
   The floorplan check in CI holds every request and read register to its
