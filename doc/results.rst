@@ -220,7 +220,11 @@ register leaf 49 to 55 um away that also clocked the next banks; and bank
 and three slow repeaters. Each bank's clock pin now has a buffer of its own
 at the foot of its bank (22 ps of slew at TT, 28 to 30 ps at SS), which
 took the end banks' step (c) to +302.1 ps and more (run record Trace of the
-end banks' read step). The end banks' SRAM clock still arrives 21 to 30 ps
+end banks' read step). The same placement explains the hold of step (a)
+in bank 16 of ``mrc_fast`` (+30.2 ps, against +62.2 ps or more in the other
+banks): its ``request_addr[2]`` stands 1.8 um from the lane address
+register that feeds it, at the lane end of its way, so the path is two
+gates long. The end banks' SRAM clock still arrives 21 to 30 ps
 after bank 8's at SS, since the net above their leaf runs out to the end of
 the row. The gather step keeps +53.1 ps at 833 ps, against the +2 ps that
 the release 1.2 layout's slack less 108 ps had suggested (Design review,

@@ -69,23 +69,52 @@ Bank  Request regs    Read regs       Clock driver Slew    Arrival \(c)    \(d)
 Paths
 -----
 
-The worst step (c) paths of ``mrc_fast``, leg by leg at SS: the launch
-clock's late arrival at the SRAM's ``clk``, the SRAM's access, the wires and
-cells to the read register, and the capture clock's early arrival at the
-register. In ps, lengths in um:
+The worst step (c) and step (d) paths of banks 0, 1, 8, 16 and 17, leg by
+leg at SS: the register's distance from its bank's mouth (for step (d) the
+read register that starts the path), the start's net (for step (c) the
+SRAM's ``rd_out``), the routed length of all the path's nets, the cells
+after the start, the launch clock's late arrival at the start's clock pin,
+the start's own delay (the SRAM's access, or the register's clock to
+output), the wires and cells to the end, and the capture clock's early
+arrival at the end's register or clock gate. In ps, lengths in um.
 
-===== ========= ====== ====== ======= ======= ======= ===========================
-Bank  Register  Launch Access Wires   Capture Slack   Cells after ``rd_out``
-      from      clock         and             
-      mouth                   cells
-===== ========= ====== ====== ======= ======= ======= ===========================
-0     72.2      310.2  239.8  185.8   235.3   275.3   two ``INVx1`` (RVT)
-1     193.9     308.6  239.8  299.7   222.7   133.7   ``INVx2``, ``INVx1``,
-                                                      ``BUFx2`` (RVT)
-8     14.8      253.4  239.8  79.2    240.1   457.6   none
-16    43.7      286.3  239.8  132.3   237.7   363.7   two ``INVx1`` (RVT)
-17    46.9      287.8  239.8  176.6   237.3   308.8   two ``INVx1`` (RVT)
-===== ========= ====== ====== ======= ======= ======= ===========================
+``mrc_fast``:
+
+===== ===== ========= ==================== ======= ====== ======= ======= ======= ======= =======
+Bank  Step  Register  Start net: length    Path's  Cells  Launch  Start   Wires   Capture Slack
+            from      (um) / load (fF)     nets    after  clock           and     clock
+            mouth     / slew (ps)          (um)    start                  cells
+===== ===== ========= ==================== ======= ====== ======= ======= ======= ======= =======
+0     c     72.2      150.4 / 16.6 / 14.2  225.2   2      310.2   239.8   185.8   235.3   275.3
+1     c     193.9     108.9 / 17.4 / 14.6  300.6   3      308.6   239.8   299.7   222.7   133.7
+8     c     14.8      167.3 / 26.6 / 18.6  167.3   0      253.4   239.8   79.2    240.1   457.6
+16    c     43.7      160.8 / 25.1 / 17.9  199.8   2      286.3   239.8   132.3   237.7   363.7
+17    c     46.9      165.1 / 23.7 / 17.3  214.1   2      287.8   239.8   176.6   237.3   308.8
+0     d     183.7     17.1 / 5.0 / 97.5    159.2   6      266.0   123.0   416.4   214.3   161.2
+1     d     172.5     4.8 / 2.2 / 57.7     135.8   6      267.1   103.3   463.1   214.3   154.9
+8     d     28.3      1.9 / 1.0 / 36.8     141.3   7      264.9   88.7    412.3   193.2   155.1
+16    d     42.8      33.7 / 8.6 / 151.0   197.0   6      282.1   142.6   393.1   215.7   175.6
+17    d     191.1     29.0 / 7.5 / 48.5    161.1   6      267.7   94.0    383.8   193.2   175.4
+===== ===== ========= ==================== ======= ====== ======= ======= ======= ======= =======
+
+``mrc``:
+
+===== ===== ========= ==================== ======= ====== ======= ======= ======= ======= =======
+Bank  Step  Register  Start net: length    Path's  Cells  Launch  Start   Wires   Capture Slack
+            from      (um) / load (fF)     nets    after  clock           and     clock
+            mouth     / slew (ps)          (um)    start                  cells
+===== ===== ========= ==================== ======= ====== ======= ======= ======= ======= =======
+0     c     104.2     243.4 / 28.6 / 19.4  243.4   0      282.7   239.8   91.0    226.8   515.7
+1     c     134.6     273.9 / 40.3 / 24.6  273.9   0      281.1   239.8   113.8   220.0   487.6
+8     c     8.4       159.9 / 21.0 / 16.1  159.9   0      246.4   239.8   57.4    218.0   577.2
+16    c     151.7     292.9 / 48.7 / 28.3  292.9   0      259.0   239.8   144.3   217.0   466.7
+17    c     153.1     310.7 / 42.0 / 25.3  310.7   0      260.6   239.8   154.6   216.1   454.6
+0     d     170.5     54.5 / 12.6 / 208.3  165.3   7      255.2   171.0   533.2   203.0   139.7
+1     d     17.2      22.5 / 9.5 / 183.8   214.5   6      296.4   163.2   389.0   203.1   250.1
+8     d     27.4      32.2 / 12.1 / 125.4  146.9   6      260.1   142.0   418.2   180.6   221.5
+16    d     110.6     68.5 / 12.9 / 123.6  182.1   6      275.4   146.8   456.8   204.9   206.3
+17    d     107.5     71.9 / 16.5 / 149.7  186.6   6      275.1   151.9   455.5   204.9   217.0
+===== ===== ========= ==================== ======= ====== ======= ======= ======= ======= =======
 
 Bank 1's path runs from ``rd_out[34]``, 106 um up the channel, on 108.9 um
 of wire (17.4 fF) to a repeater at the mouth and then 188 um east along
@@ -111,6 +140,28 @@ Step (d) of the same banks starts at a read register and runs to a gather
 register or its clock gate under the centre of the row, through the gather's
 AND-OR: 383.8 to 463.1 ps of wires and cells in ``mrc_fast``, and +154.9 to
 +175.6 ps of slack at banks 0, 1, 16 and 17.
+
+Other end-bank figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two hold figures of the end banks in ``mrc_fast`` stood apart in 2.0 as
+well, and were read at FF on the same layouts:
+
+- Step (a) hold of bank 16, +29.1 ps (+30.2 ps in 2.1) against +60 ps or
+  more in the other banks: ``request_addr[2]`` of bank 16 stands 1.8 um
+  from the lane address register that feeds it (``rd_row[2]`` of lane 3,
+  under the centre of the row, 235 um from bank 16's mouth), so the path is
+  that register's clock to output and two gates, 68.6 ps from its clock pin
+  to the ``D`` pin, where the worst paths of banks 0 and 8 take 99 to
+  117 ps. It is the far end of the same placement: the request register
+  stands at the lane end of its way.
+- Step (b) hold of bank 17, +42.6 ps against about +20 ps: its worst path,
+  ``request_wdata[27]`` to ``wd_in[27]``, carried three hold buffers of the
+  ECO (47 ps), set against the SRAM's clock, which reached the pin over
+  55 um of wire from a register leaf (38.5 ps of the wire at FF). In 2.1
+  the bank's pin has a 5 um wire, and the step keeps +20.7 ps like the
+  other banks. Why the ECO put three buffers on that path, and not two, was
+  not traced further.
 
 Cause
 -----
