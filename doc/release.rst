@@ -4,7 +4,7 @@ Release note
 Release 2.1
 -----------
 
-Release 2.1 is the commit whose message begins "Release 2.1". It keeps the RTL of release 1.0
+Release 2.1 is commit ``8a0bc46``. It keeps the RTL of release 1.0
 (frozen at commit ``1918169``), the constraints, the floorplan, the pins and
 the placement of release 2.0, and changes the clock of the banks in both
 grades (run record Trace of the end banks' read step). Release 2.0 stays
@@ -13,8 +13,10 @@ release 1.0 ``5872f27``.
 
 The recorded sign-off of each grade gives SIGNOFF PASS with the outline
 goal met, and the project's checks, the equivalence of the final netlist and
-the views pass in the same runs. ``make signoff`` on a fresh clone of the
-release commit has not been run yet. The utilization miss
+the views pass in the same runs. ``make signoff`` on a fresh clone of
+``8a0bc46`` did so as well, with every recorded figure repeated and the
+final layouts of both grades the same bit for bit (run record Release 2.1
+rebuilt from a fresh clone). The utilization miss
 stays open and listed, with one row for each grade. The targets of 2.0, on
 sign-off's extraction in both modes:
 

@@ -348,3 +348,13 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,722
      - Trace of the end banks' read step
+   * - Release 2.1, clean rebuild
+     - ``8a0bc46``
+     - sign-off of both grades, from a fresh clone
+     - +28.6 (``mrc``), +26.5 (``mrc_fast``)
+     - 0
+     - +13.6 and +15.0
+     - 25 and 23 edges, free tracks left
+     - 0
+     - 9,311 and 9,722
+     - Release 2.1 rebuilt from a fresh clone
