@@ -286,10 +286,11 @@ signoff:
 	  if [ $$status = 0 ]; then echo "signoff: pass in $(GRADES)"; else echo "signoff: failed"; fi; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants once, then each grade through placement, its
-# equivalence, sign-off's early run, the floorplan check and the clock tree
-# with the slew at its bank clock pins, both grades side by side. Every step
-# runs, so that one report shows all that failed.
+# The bench, coverage and mutants once, the unit benches and the model's
+# self-check, then each grade through placement, its equivalence, sign-off's
+# early run, the floorplan check and the clock tree with the slew at its bank
+# clock pins, both grades side by side. Every step runs, so that one report
+# shows all that failed.
 CI_FAILED := build/ci.failed
 CI_GRADES := $(addprefix ci-,$(GRADES))
 
@@ -297,6 +298,7 @@ ci:
 	@mkdir -p build && rm -f $(CI_FAILED)
 	signoff run signoff/mrc.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci || echo signoff >> $(CI_FAILED)
+	$(MAKE) -j 4 -O unit || echo unit >> $(CI_FAILED)
 	$(MAKE) -j $(words $(GRADES)) -O $(CI_GRADES)
 	@if [ -s $(CI_FAILED) ]; then echo "ci: failed:" $$(cat $(CI_FAILED)); exit 1; fi
 	@echo "ci: pass"

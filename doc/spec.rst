@@ -281,9 +281,9 @@ Timing loop
 Lane ``r = ref_lane`` runs open loop. Every other enabled lane compares its
 samples with the reference lane's samples of the same step::
 
-    e_k = clamp((y0r_k * y1_k - y1r_k * y0_k) >>> 8, -512, 511)      (10 s)
-    I_{k+1} = clamp(I_k + e_k, -32768, 32767)                        (16 s, I_0 = 0)
-    F_k = clamp((e_k >>> kp) + (I_{k+1} >>> ki), -2047, 2047)        (12 s)
+    e_k = clamp((y0r_k * y1_k - y1r_k * y0_k + 128) >>> 8, -512, 511)   (10 s)
+    I_{k+1} = clamp(I_k + e_k, -32768, 32767)                          (16 s, I_0 = 0)
+    F_k = clamp((e_k >>> kp) + (I_{k+1} >>> ki), -2047, 2047)          (12 s)
 
 ``kp`` and ``ki`` come from ``TLOOP``. The phase advances by two samples plus
 the correction computed six steps earlier::

@@ -104,8 +104,15 @@ so. The last column names the case of the design review that the run shows.
        fraction, the reference lane moves from lane to lane, and the other
        lanes drift by 1 to 3% in both directions with fast loop gains. The
        model shows that the windows slip by one, two and three samples.
-     - Timing loop; Phase and interpolation
-     - The loop delay of six steps, within the limit of seven.
+       Last, four aligned rereads of one sector at half scale, each with
+       noise of its own and every gain preset where the gain loop holds
+       it: the pass of all lanes must detect the sector at least as well
+       as the reference lane alone, which holds only while each timing
+       loop keeps its lane on the reference.
+     - Timing loop; Phase and interpolation; Weight and combiner
+     - The loop delay of six steps, within the limit of seven; the phase
+       error rounded to nearest, so that the loop settles on the
+       reference.
    * - ``+test=backpressure +seed=4 +hclk_ps=4031``
      - ``so_ready`` low for 600 cycles, then toggling, low again and
        toggling. Every pair against the model, offered pairs held, a pair in
@@ -243,6 +250,38 @@ On scratch copies of the RTL, the bench fails with each root enable held
 at 1 (bank, lanes and back end, each in its first idle window), with the
 armed state taken out of the bank enable, and with the reset taken out of
 the back-end enable.
+
+Unit benches
+------------
+
+Nine benches under ``tests/unit`` drive one unit each, or the whole block in
+a short smoke run, and ``tests/model`` checks the reference model against
+steps worked by hand. ``make unit`` runs all ten in the simulator, and CI
+runs it. Each prints ``N passed, M failed`` at its end, and a bench passes
+only with the simulator's exit status 0 and its last such line with ``N``
+above 0 and ``M`` 0.
+
+===================== ===============================================================
+Bench                 What it drives
+===================== ===============================================================
+``mrc_ahb_tb``        the AHB-Lite slave and the crossing, with a core-side responder
+``mrc_capture_tb``    the capture writer against a cycle model of its states
+``mrc_combiner_tb``   the combiner against the reference model
+``mrc_crossbar_tb``   the bank crossbar with gated clocks and a rotating slot map
+``mrc_equalizer_tb``  the equalizer against the reference model
+``mrc_lane_tb``       the lanes against the reference model, behind a fixed-latency
+                      read path
+``mrc_output_tb``     the output FIFO and its advance request
+``mrc_smoke_tb``      the whole block: configuration, two records, a pass and an abort
+``mrc_sova_tb``       the detector against the reference model
+``mrc_model_check``   the reference model: its arithmetic, lane and detector steps
+                      worked by hand, the phase error at the ties of its rounding,
+                      the capture model, and passes of two and four lanes
+===================== ===============================================================
+
+The lane bench fails on a lane whose phase error is floored rather than
+rounded (20 failed checks), and the model's self-check fails on a model
+that floors it (3 failed).
 
 Results
 -------

@@ -437,7 +437,7 @@ package mrc_model_pkg;
         phase_error = 0;
         correction = 0;
       end else begin
-        phase_error = clamp((y0_reference * y1 - y1_reference * y0) >>> 8, -512, 511);
+        phase_error = clamp((y0_reference * y1 - y1_reference * y0 + 128) >>> 8, -512, 511);
         integrator = clamp(integrator + phase_error, -32768, 32767);
         correction = clamp((phase_error >>> kp) + (integrator >>> ki), -2047, 2047);
       end

@@ -113,7 +113,9 @@ module mrc_cdc #(
     .q  (done_sync)
   );
 
-  // Bitwise synchronizing of slot is safe, because slot changes only while armed and open are low.
+  // Bitwise synchronizing of slot is safe. Slot changes only when an arm is accepted, in the cycle in which the core
+  // raises the arm's acknowledge, and the arm's data phase holds the bus until that acknowledge has crossed, so slot has
+  // settled by the time the data phase ends (Lochinver-MRC interface, STATUS).
   mrc_sync #(
     .WIDTH(3)
   ) u_sync_slot (

@@ -164,7 +164,7 @@ module mrc_lane #(
   end
 
   assign difference = 19'(cross_a) - 19'(cross_b);
-  assign error_wide = 11'(difference >>> 8);
+  assign error_wide = 11'((difference + 19'sd128) >>> 8);   // rounded to nearest, halves upward
 
   always_comb begin
     error = error_wide[9:0];

@@ -311,3 +311,33 @@ repair-report:
 	    || { tail -20 $(REPAIR_REPORT)/$$stage.log; exit 1; }; \
 	  earlier="$$earlier $$stage=$(REPAIR_REPORT)/$$stage.txt"; done
 	sed -n '/^stage/,$$p' $(REPAIR_REPORT)/eco.log
+
+# UNIT BENCHES AND THE MODEL'S SELF-CHECK
+# Each bench under tests/unit drives one unit against the reference model or
+# the specification, and tests/model checks the model against steps worked by
+# hand. Each prints "N passed, M failed" at its end; a bench passes only with
+# its simulator's exit status 0 and the last such line with N above 0 and M 0.
+# The benches are grade-independent and run in build/unit.
+UNIT := build/unit
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*.sv)))
+UNIT_FILES = tb/cells/ICGx1_ASAP7_75t_L.sv model/fakeram7_2048x39.sv $(RTL) model/mrc_model_pkg.sv
+UNIT_VERDICT = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES)) unit-model
+
+unit: $(addprefix unit-,$(UNIT_BENCHES)) unit-model
+	@echo "unit: $(words $^) benches pass"
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@mkdir -p $(UNIT)
+	@$(SIMULATE_TOP) $* --timescale 1ns/1ps $(UNIT_FILES) tests/unit/$*.sv > $(UNIT)/$*.log 2>&1 \
+	  || { tail -5 $(UNIT)/$*.log; echo "unit $*: failed, see $(UNIT)/$*.log"; exit 1; }
+	@$(call UNIT_VERDICT,$(UNIT)/$*.log) || { tail -5 $(UNIT)/$*.log; echo "unit $*: no pass line"; exit 1; }
+	@echo "unit $*: $$(grep -E '^[0-9]+ passed' $(UNIT)/$*.log | tail -1)"
+
+unit-model:
+	@mkdir -p $(UNIT)
+	@cd tests/model && $(SIMULATE_TOP) mrc_model_check --timescale 1ns/1ps -F files.f > $(abspath $(UNIT))/model.log 2>&1 \
+	  || { tail -5 $(abspath $(UNIT))/model.log; echo "unit model: failed, see $(UNIT)/model.log"; exit 1; }
+	@$(call UNIT_VERDICT,$(UNIT)/model.log) || { tail -5 $(UNIT)/model.log; echo "unit model: no pass line"; exit 1; }
+	@echo "unit model: $$(grep -E '^[0-9]+ passed' $(UNIT)/model.log | tail -1)"

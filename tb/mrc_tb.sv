@@ -802,6 +802,7 @@ module mrc_tb;
   localparam int SATURATION_WORDS = 420;
   localparam int WEAK_WORDS = 80;
   localparam int SWEEP_WORDS = 50;
+  localparam int COMBINE_WORDS = 1500;
 
   // TEST STEPS
   // Steps and tests are methods of a class, which keeps the compiled bench small.
@@ -1511,6 +1512,45 @@ module mrc_tb;
       end
       $display("timing loop: the phase sweep slips %0d times by one sample, %0d by two and %0d by three", slips[1], slips[2], slips[3]);
       check(slips[1] > 0 && slips[2] > 0 && slips[3] > 0, "bench: the phase sweep does not slip by one, two and three samples");
+
+      combine_rereads();
+    endtask
+
+    // COMBINING
+    // Rereads of one sector at half scale, aligned, each with noise of its own. With every gain preset where the gain
+    // loop holds it, the pass of all lanes must detect the sector at least as well as the reference lane alone, which
+    // holds only while each timing loop keeps its lane on the reference.
+    task automatic combine_rereads();
+      mrc_config_t configuration;
+      read_channel channel;
+      longint      cycles;
+      int          shift;
+      int          alone;
+      int          combined;
+
+      channel = new(longint'(seed) * 401 + 23, 6 * COMBINE_WORDS);
+      for (int lane = 0; lane < LANES; lane++) begin
+        load_slot(lane, channel.record(COMBINE_WORDS, 0.0, 0.5, 0.0, 2.0), 100);
+      end
+      configuration = reset_config();
+      configuration.gain_target = 8'd48;
+      for (int lane = 0; lane < LANES; lane++) configuration.gain[lane] = 12'd2731;
+
+      configuration.lane_enable = LANES'(1);
+      configuration.weight[0] = 8'd255;
+      write_config(configuration);
+      run_pass("reference lane alone", cycles);
+      alone = agreeing_decisions(channel, shift);
+
+      configuration.lane_enable = '1;
+      for (int lane = 0; lane < LANES; lane++) configuration.weight[lane] = 8'((256 + LANES / 2) / LANES);
+      write_config(configuration);
+      run_pass("rereads combined", cycles);
+      combined = agreeing_decisions(channel, shift);
+      $display("timing loop: %0d of %0d decisions agree with the written bits with the reference lane alone, %0d with all %0d lanes",
+               alone, 2 * transfers.size(), combined, LANES);
+      check(combined >= alone, $sformatf("rereads combined: %0d lanes give %0d wrong decisions, the reference lane alone %0d",
+                                         LANES, 2 * transfers.size() - combined, 2 * transfers.size() - alone));
     endtask
 
     // BACKPRESSURE

@@ -173,6 +173,8 @@ module mrc_model_check;
     mrc_config_t configuration;
     byte         samples [];
     int          gain_at_step3;
+    int          tie_reference [3][2] = '{'{-16, 16}, '{16, -16}, '{-15, 18}};
+    int          tie_error [3] = '{0, 1, -1};
 
     configuration = reset_config();
     configuration.phase[1] = 16'h1800;
@@ -187,14 +189,25 @@ module mrc_model_check;
     lane.load_samples(samples);
 
     lane.step(-100, 100);
-    check(lane.y0 == 3 && lane.y1 == 5 && lane.phase_error == -4 && lane.correction == -2
-          && lane.gain_error == 120 && lane.v1 == 5, "lane step 0 with a flooring phase error");
+    check(lane.y0 == 3 && lane.y1 == 5 && lane.phase_error == -3 && lane.correction == -2
+          && lane.gain_error == 120 && lane.v1 == 5, "lane step 0 with a phase error rounded to nearest");
     for (int k = 1; k <= 6; k++) begin
       lane.step(0, 0);
       if (k == 3) gain_at_step3 = lane.gain;
     end
     check(gain_at_step3 == 1025, "a_0 enters G_3");
     check(lane.phase == 6144 + 6 * 8192 - 2, "F_0 enters P_6");
+
+    // The same first step at the ties of the rounding: with (y0, y1) = (3, 5) the product difference is -128, +128
+    // and -129, which round to 0, 1 and -1, where a floor gives -1, 0 and -1.
+    foreach (tie_reference[t]) begin
+      lane = new();
+      lane.configure(configuration, 1, specified_delays());
+      lane.load_samples(samples);
+      lane.step(tie_reference[t][0], tie_reference[t][1]);
+      check(lane.y0 == 3 && lane.y1 == 5 && lane.phase_error == tie_error[t],
+            $sformatf("phase error %0d rounds to %0d", 5 * tie_reference[t][0] - 3 * tie_reference[t][1], tie_error[t]));
+    end
   endfunction
 
   // Detector steps worked by hand on u = (-32, -32), where L_c of new state 0 is (0, 0, 16, 16)
