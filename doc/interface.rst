@@ -115,16 +115,19 @@ While a record is open, its ``RECORD`` entry reads length 0 and valid 0,
 with the overflow bit already visible. The length is written when the record
 closes.
 
-Type R is read-only, W write-only (reads return 0), RW read-write, and C a
-core register read through the handshake (writes are ignored with OKAY and no
-handshake). Bits not named read 0. ``l`` runs over 0 to ``LANES - 1``, and a
-register of a lane above that reads 0.
+Type R is read-only (writes are ignored with OKAY), W write-only (reads return
+0), RW read-write, and C a core register read through the handshake (writes are
+ignored with OKAY and no handshake). Bits not named read 0. ``l`` runs over 0 to
+``LANES - 1``, and a register of a lane above that reads 0 as a plain register,
+also ``PARITY[l]``.
 
-Reset values: ``LANE_EN`` 0x0000_000F, ``SLOT_MAP`` 0x0000_0688 (lanes 0 to 3
-on slots 0 to 3), ``TLOOP`` 0x0000_00A0, ``GLOOP`` 0x0001_0640, ``EQ_CTRL``
-0x0000_0010, ``TARGET`` 0x0008_1008 (h = 8, 16, 8, 0),
-``REL_SHIFT`` 2, ``WEIGHT[l]`` 64, ``PHASE[l]`` 0x1000, ``GAIN[l]`` 1024,
-``EQ_COEF[j]`` 0 except ``EQ_COEF[0]`` = 256, the debug registers 0.
+Reset values: ``LANE_EN`` 0x0000_000F, ``SLOT_MAP`` 0x0000_0688 (lanes 0 to 3 on
+slots 0 to 3; with three lanes, ``LANE_EN`` 0x0000_0007 and ``SLOT_MAP``
+0x0000_0088; with five, lane 4 resets disabled on slot 0), ``TLOOP``
+0x0000_00A0, ``GLOOP`` 0x0001_0640, ``EQ_CTRL`` 0x0000_0010, ``TARGET``
+0x0008_1008 (h = 8, 16, 8, 0), ``REL_SHIFT`` 2, ``WEIGHT[l]`` 64, ``PHASE[l]``
+0x1000, ``GAIN[l]`` 1024, ``EQ_COEF[j]`` 0 except ``EQ_COEF[0]`` = 256, the
+debug registers 0.
 
 STATUS
 ~~~~~~
@@ -140,10 +143,10 @@ Bit   Name           Meaning
 7:5   ``slot``       the capture slot of the last accepted arm
 ===== ============== ==========================================================
 
-``slot`` returns to 0 at a core reset. Bits 0 to 2 and 4 to 7 are core levels, each through its own two-flop
-synchronizer. ``slot`` changes only when an arm is accepted, in the
-cycle in which the core raises the arm's acknowledge, so it has settled by the
-time the arm's data phase ends.
+``slot`` and ``done`` return to 0 at a core reset. Bits 0 to 2 and 4 to 7 are
+core levels, each through its own two-flop synchronizer. ``slot`` changes only
+when an arm is accepted, in the cycle in which the core raises the arm's
+acknowledge, so it has settled by the time the arm's data phase ends.
 
 CMD_RESULT
 ~~~~~~~~~~
@@ -160,7 +163,7 @@ Code Command   Refused because
 4    start     the reference lane is not enabled
 5    start     an enabled lane's slot holds no complete, non-empty record
 6    arm       a record is open
-7    arm       a running pass reads the slot
+7    arm       an enabled lane of the running pass reads the slot
 8    arm       the slot is above 5
 9    debug     the bank number is above 17
 ==== ========= ===============================================================
@@ -168,7 +171,9 @@ Code Command   Refused because
 A refused command changes nothing else. Where several codes apply, the
 first failed check in the order of the specification (Combine pass) gives the
 code of a start, and an arm checks in the order 6, 7, 8. An abort is always accepted. A command
-that ends with ERROR leaves ``CMD_RESULT`` unchanged.
+that ends with ERROR leaves ``CMD_RESULT`` unchanged. ``CMD_RESULT`` resets
+to 0 with the fabric, and a command whose data phase a fabric reset ends
+leaves it unchanged.
 
 Where requests meet
 -------------------
@@ -195,10 +200,11 @@ Command while ``core_reset`` is set               ERROR, no effect
 Fabric reset during a pending command             request dropped; the command is done if the core had taken it
 ================================================= ==============================================================
 
-``PARITY[l]`` counts the failed parity checks of the words that lane ``l``
-has read in the pass. A lane reads up to eight words ahead of its sample
-window, so when its record is longer than the pass needs, words past the
-last one used may be counted too.
+``PARITY[l]`` counts the words, read by lane ``l`` in the pass, whose parity
+check fails, once for a word with one to three failed groups. A lane reads up
+to eight words ahead of its sample window, so ``PARITY[l]`` may count up to
+nine words past the last word whose samples the pass uses, when its record
+is longer than the pass needs.
 
 A debug read returns the bank word as stored, parity bits included. A debug
 write stores all 39 bits as given, so parity errors can be planted.

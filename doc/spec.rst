@@ -183,8 +183,8 @@ The capture has three states: ``idle``, ``armed`` and ``open``.
 - A word past word 6143 is dropped and counted, and sets the entry's overflow
   bit. The record stays open until ``cap_last``, and its length stays 6,144.
 - In ``idle`` every word is dropped and counted.
-- An abort in ``open`` closes the record with its entry invalid, and returns
-  to ``idle``. An abort in ``armed`` disarms.
+- An abort in ``open`` closes the record with its entry invalid and its
+  length 0, and returns to ``idle``. An abort in ``armed`` disarms.
 - An arm or an abort takes effect before a capture word of the same cycle. A
   word that meets an abort is dropped and counted, and a word with
   ``cap_first`` that meets an arm opens the record in the new slot.
@@ -250,7 +250,7 @@ Lane ``l`` reads its slot's words 0 to ``L_l - 1`` in order and unpacks the
 samples ``x_l[n]`` for ``n`` = 0 to ``6 L_l - 1``. Outside that range
 ``x_l[n]`` = 0, before the record as well as after it. A word whose parity
 check fails is used as read and counted in the lane's parity error counter
-(16 bits, saturating, cleared at each start).
+(16 bits, saturating, cleared at each start and by a core reset).
 
 Phase and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,7 +307,7 @@ Each lane scales its samples by its gain ``G`` (12 u, 1024 = 1.0)::
     a_k  = 2*T - (|z0_k| + |z1_k|)                                   (12 s)
     G_{k+1} = clamp(G_k + (a_{k-2} >>> kg), 0, 4095)                 (a_j = 0 for j < 0)
 
-``G_0 = GAIN[l]``. ``T`` and ``kg`` come from ``GLOOP``. With ``GLOOP.enable``
+``G_0 = GAIN[l]``. ``T`` (8 u) and ``kg`` come from ``GLOOP``. With ``GLOOP.enable``
 at 0, ``G`` stays at ``G_0``. The error from the samples of step ``j`` enters
 ``G_{j+3}``.
 
@@ -316,7 +316,7 @@ Weight and combiner
 
 ::
 
-    v0_k = clamp((z0_k * W_l) >>> 6, -2047, 2047)                    (12 s, W_l = WEIGHT[l], 64 = 1.0)
+    v0_k = clamp((z0_k * W_l) >>> 6, -2047, 2047)                    (12 s, W_l = WEIGHT[l] (8 u), 64 = 1.0)
     s[2k]   = clamp((sum of v0_k over the enabled lanes) >>> 2, -511, 511)     (10 s)
     s[2k+1] = clamp((sum of v1_k over the enabled lanes) >>> 2, -511, 511)
 
