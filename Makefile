@@ -204,8 +204,44 @@ $(VIEWS)/power.rpt: $(VIEWS)/signoff.stamp $(FINAL_DEF) $(IDLE_POWER_REPORT) scr
 	python3 scripts/power_report.py $(SIGNOFF_OUT) --limits signoff/$(GRADE).limits.toml --idle $(IDLE_POWER_REPORT) \
 	  --layout $(FINAL_DEF) > $@
 
-views: $(VIEWS_LIBS) $(VIEWS)/$(BLOCK).lef $(FINAL_GDS) $(MODEL_CHECK) $(VIEWS)/ir_drop.rpt $(VIEWS)/power.rpt
-	cp -p -u $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(MODE_SDC_FILES) $(VIEWS)
+# Each mode's constraints as the timer applied them to the final layout,
+# one file a corner, with every port budget's reference pin written out and
+# nothing sourced. Each file is read back in a session without the arrival
+# helper, from the delivered netlist and parasitics alone, and must read
+# without a warning and give the slack of every port and path group that the
+# mode's own constraints give.
+RESOLVED_MODES := func shift
+RESOLVED_SDC := $(foreach mode,$(RESOLVED_MODES),$(foreach corner,SS FF,$(VIEWS)/$(BLOCK)_$(mode)_$(corner).sdc))
+RESOLVED_READ := $(RESOLVED_SDC:.sdc=.read)
+RESOLVED_ENV = FLOW_IN=$(FINAL)/$(BLOCK).odb FLOW_OUT=$(VIEWS) FLOW_SDC=constraints/mrc_$(word 1,$(subst _, ,$*)).sdc \
+  RESOLVED_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(if $(filter SS,$(word 2,$(subst _, ,$*))),slow,fast) \
+  VIEWS_SPEF=$(FINAL_SPEF) RESOLVED_NETLIST=$(FINAL_NETLIST)
+
+$(VIEWS)/resolved.stamp: $(FINAL)/$(BLOCK).odb FORCE
+	@$(STAMP) $@ $(FINAL)/$(BLOCK).odb $(FINAL_SPEF) $(FINAL_NETLIST) flow/mrc/resolved_sdc.tcl flow/lib/flow.tcl \
+	  flow/mrc/setup.tcl $(MODE_SDC_FILES) --text "$(ROUTER_VERSION)" --text "threads $(VIEWS_THREADS)"
+
+$(RESOLVED_SDC) $(RESOLVED_READ): private FLOW_THREADS = $(VIEWS_THREADS)
+.SECONDARY: $(RESOLVED_SDC)
+$(VIEWS)/$(BLOCK)_%.sdc: $(VIEWS)/resolved.stamp
+	rm -f $(VIEWS)/$(BLOCK)_$*.read
+	$(RESOLVED_ENV) RESOLVED_SIDE=write $(ROUTER) flow/mrc/resolved_sdc.tcl > $(VIEWS)/resolved_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/resolved_$*.log; rm -f $@; exit 1; }
+	grep "^resolved_sdc" $(VIEWS)/resolved_$*.log
+
+$(VIEWS)/$(BLOCK)_%.read: $(VIEWS)/$(BLOCK)_%.sdc
+	$(RESOLVED_ENV) RESOLVED_SIDE=read $(ROUTER) flow/mrc/resolved_sdc.tcl > $(VIEWS)/read_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/read_$*.log; exit 1; }
+	@sed -n '/^resolved_sdc: reading/,/^resolved_sdc: read /p' $(VIEWS)/read_$*.log > $(VIEWS)/read_$*.warnings
+	@if grep -q "WARNING\|Warning\|ERROR\|Error" $(VIEWS)/read_$*.warnings; then \
+	  head -20 $(VIEWS)/read_$*.warnings; echo "resolved_sdc: $*: the file reads with warnings"; exit 1; fi
+	@grep -q "^resolved_sdc: read " $(VIEWS)/read_$*.warnings || { echo "resolved_sdc: $*: not read"; exit 1; }
+	grep "^resolved_sdc: .*figures\|^resolved_sdc: .*pass" $(VIEWS)/read_$*.log
+	touch $@
+
+views: $(VIEWS_LIBS) $(VIEWS)/$(BLOCK).lef $(FINAL_GDS) $(MODEL_CHECK) $(VIEWS)/ir_drop.rpt $(VIEWS)/power.rpt \
+  $(RESOLVED_SDC) $(RESOLVED_READ)
+	cp -p -u $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEWS)
 
 # CHECKS
 # The flow through global placement, held to its constraints, macros and

@@ -64,8 +64,14 @@ View                            How it is made
 ``mrc.v``                       the final netlist, with scan, clock trees, hold buffers and
                                 spare cells, proved equal to the RTL with ``scan_en`` at 0
 ``mrc.spef``                    the flow's extraction of the final layout
-``mrc_*.sdc``                   the constraints of both modes (``func``, ``shift``) and the
-                                files they source
+``mrc_MODE_CORNER.sdc``         the constraints of each mode (``func``, ``shift``) at SS and
+                                FF as the timer applied them to the final layout, written
+                                from the final database with every port budget's reference
+                                pin written out; they source nothing and need no helper. Each
+                                is read back from ``mrc.v`` and ``mrc.spef`` alone, and must
+                                read without a warning and give the same worst setup and hold
+                                slack at every port and in every path group as the mode's own
+                                constraint files (``read_MODE_CORNER.log``)
 ``ir_drop.rpt``                 the static IR drop of both rails at SS, as the sign-off run
                                 computed it, with the macro power and the feed points used
 ``power.rpt``                   power at SS: the sign-off run's workload figure, and the
@@ -164,7 +170,13 @@ Port     Frequency   Notes
   input and 5 fF on every output. Capture inputs arrive 380 ps after the
   clock, the soft-output link takes 470 ps both ways, and the AHB ports take
   2.0 ns both ways, all counted from the mean arrival of the block's clock at
-  its registers. At SS that mean arrival is 229 ps on ``clk`` and 233 ps on
+  its registers. The constraint files get that point from a helper of the
+  sign-off installation, which picks from the built tree the register clock
+  pin whose arrival lies nearest the mean, at each corner, and names it as
+  each budget's ``-reference_pin``. The views' ``mrc_MODE_CORNER.sdc`` files
+  name those pins outright, so that in each mode a budget counts from the
+  arrival of the clock at that register pin, as the block's clock tree
+  delivers it at that corner. At SS that mean arrival is 229 ps on ``clk`` and 233 ps on
   ``hclk`` in ``mrc``, and 238 ps and 228 ps in ``mrc_fast``. The two
   clocks are close because a chain of buffers at the ``hclk`` port delays the
   fabric tree to the core tree's arrival, and ends no later than the core
