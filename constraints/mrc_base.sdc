@@ -46,7 +46,12 @@ set_output_delay {*}[at_mean_arrival hclk] -max 2000 $ahb_out
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_out[*]}]
+# Each chain starts among the clk registers. The chains take the clk
+# registers first and the hclk registers last, so chains 0 to 6 end on a clk
+# register and chain 7 on an hclk register, whichever one placement puts
+# last: its output counts from hclk.
+set_output_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}[at_mean_arrival hclk] 0 [get_ports {scan_out[7]}]
 
 # CORE RESET
 # rst_n is asynchronous and enters through the two-flop reset synchronizer.

@@ -189,7 +189,9 @@ Scan
   ``scan_out[n]``. The flops are ``SDFH`` cells, which have only ``QN``, so
   chains 0, 1, 3, 5 and 7 invert and chains 2, 4 and 6 do not.
 - One chain passes from the ``clk`` registers to the ``hclk`` registers
-  through the lockup latch ``scan_lockup_7_0`` (``DLLx2``).
+  through the lockup latch ``scan_lockup_7_0`` (``DLLx2``). Chain 7 ends on
+  an ``hclk`` register, so mode ``func`` times ``scan_out[7]`` against
+  ``hclk`` and the other scan outputs against ``clk``.
 - ``scan_en`` must be 0 in functional mode. In shift mode it is 1, and one
   tester clock of up to 100 MHz drives ``clk`` and ``hclk`` together, with
   both ports on the same edge. The block's timing in mode ``shift`` assumes

@@ -515,7 +515,10 @@ domain does so through a lockup latch (a ``DLL`` cell, which timing repair
 may size). Flops are swapped to ``SDFH`` cells after the floorplan and
 stitched by location after the first global placement, with the flops of
 each clock gate next to each other in a chain. ``SDFH`` has only ``QN``, so
-the chains invert. No chain ends on a synchronizer's first stage.
+the chains invert. No chain ends on a synchronizer's first stage. The
+chains take the ``clk`` registers first and the ``hclk`` registers last, so
+chains 0 to 6 end on a ``clk`` register and chain 7 on an ``hclk`` register,
+and the constraints count ``scan_out[7]`` from ``hclk``.
 
 Floorplan
 ---------

@@ -13,15 +13,6 @@ name = "shift"
 sdc = ["constraints/mrc_shift.sdc"]
 vars = { MRC_GRADE = "mrc_fast" }
 
-# Chain 7 ends on a synchronizer's second stage, which stitching by place
-# picks in each grade's own layout.
-[[crossing]]
-scheme = "other"
-from = ["u_cdc.u_sync_done.sync"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain ends on this register, and its scan output carries nothing outside shift"
-
 # The bench runs at the first clock's period of the design description, which
 # is the 1.0625 GHz grade's. Power is taken from the workload at this grade's
 # own period, which the bench reads from its first period argument.
