@@ -206,16 +206,20 @@ $(VIEWS)/power.rpt: $(VIEWS)/signoff.stamp $(FINAL_DEF) $(IDLE_POWER_REPORT) scr
 
 # Each mode's constraints as the timer applied them to the final layout,
 # one file a corner, with every port budget's reference pin written out and
-# nothing sourced. Each file is read back in a session without the arrival
+# nothing sourced. The pins are picked on the parasitics of the sign-off run
+# in SIGNOFF_OUT. Each file is read back in a session without the arrival
 # helper, from the delivered netlist and parasitics alone, and must read
 # without a warning and give the slack of every port and path group that the
-# mode's own constraints give.
+# mode's own constraints give. Its reference pins must also lie within a
+# picosecond of those that the sign-off run in SIGNOFF_OUT picked.
 RESOLVED_MODES := func shift
 RESOLVED_SDC := $(foreach mode,$(RESOLVED_MODES),$(foreach corner,SS FF,$(VIEWS)/$(BLOCK)_$(mode)_$(corner).sdc))
 RESOLVED_READ := $(RESOLVED_SDC:.sdc=.read)
 RESOLVED_ENV = FLOW_IN=$(FINAL)/$(BLOCK).odb FLOW_OUT=$(VIEWS) FLOW_SDC=constraints/mrc_$(word 1,$(subst _, ,$*)).sdc \
   RESOLVED_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(if $(filter SS,$(word 2,$(subst _, ,$*))),slow,fast) \
-  VIEWS_SPEF=$(FINAL_SPEF) RESOLVED_NETLIST=$(FINAL_NETLIST)
+  VIEWS_SPEF=$(FINAL_SPEF) RESOLVED_NETLIST=$(FINAL_NETLIST) \
+  RESOLVED_SIGNOFF_SDC=$(SIGNOFF_OUT)/timing/$(word 1,$(subst _, ,$*))/$(word 2,$(subst _, ,$*))/effective.sdc \
+  RESOLVED_PICK_SPEF=$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst _, ,$*)).spef
 
 $(VIEWS)/resolved.stamp: $(FINAL)/$(BLOCK).odb FORCE
 	@$(STAMP) $@ $(FINAL)/$(BLOCK).odb $(FINAL_SPEF) $(FINAL_NETLIST) flow/mrc/resolved_sdc.tcl flow/lib/flow.tcl \
@@ -223,7 +227,7 @@ $(VIEWS)/resolved.stamp: $(FINAL)/$(BLOCK).odb FORCE
 
 $(RESOLVED_SDC) $(RESOLVED_READ): private FLOW_THREADS = $(VIEWS_THREADS)
 .SECONDARY: $(RESOLVED_SDC)
-$(VIEWS)/$(BLOCK)_%.sdc: $(VIEWS)/resolved.stamp
+$(VIEWS)/$(BLOCK)_%.sdc: $(VIEWS)/resolved.stamp $(VIEWS)/signoff.stamp
 	rm -f $(VIEWS)/$(BLOCK)_$*.read
 	$(RESOLVED_ENV) RESOLVED_SIDE=write $(ROUTER) flow/mrc/resolved_sdc.tcl > $(VIEWS)/resolved_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/resolved_$*.log; rm -f $@; exit 1; }

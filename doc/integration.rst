@@ -67,11 +67,14 @@ View                            How it is made
 ``mrc_MODE_CORNER.sdc``         the constraints of each mode (``func``, ``shift``) at SS and
                                 FF as the timer applied them to the final layout, written
                                 from the final database with every port budget's reference
-                                pin written out; they source nothing and need no helper. Each
-                                is read back from ``mrc.v`` and ``mrc.spef`` alone, and must
-                                read without a warning and give the same worst setup and hold
-                                slack at every port and in every path group as the mode's own
-                                constraint files (``read_MODE_CORNER.log``)
+                                pin written out, picked on the sign-off run's parasitics;
+                                they source nothing and need no helper. Each is read back
+                                from ``mrc.v`` and ``mrc.spef`` alone, and must read without
+                                a warning, give the same worst setup and hold slack at every
+                                port and in every path group as the mode's own constraint
+                                files, and count each clock's budgets from a pin within 1 ps
+                                of the one that the sign-off run picked
+                                (``read_MODE_CORNER.log``)
 ``ir_drop.rpt``                 the static IR drop of both rails at SS, as the sign-off run
                                 computed it, with the macro power and the feed points used
 ``power.rpt``                   power at SS: the sign-off run's workload figure, and the

@@ -10,12 +10,15 @@ source $here/setup.tcl
 # mode's constraints as the timer applied them to the final layout, one file a
 # corner, with each reference pin written out and nothing sourced.
 #
-# RESOLVED_SIDE=write reads the final database with the delivered parasitics
-# and the mode's constraints, writes the resolved file and the worst setup and
-# hold slack of every port and clock group. RESOLVED_SIDE=read starts a session
+# RESOLVED_SIDE=write reads the final database with sign-off's parasitics
+# and the mode's constraints, writes the resolved file, and writes the worst
+# setup and hold slack of every port and clock group on the delivered
+# parasitics. RESOLVED_SIDE=read starts a session
 # without the helper, reads the delivered netlist, parasitics and the resolved
 # file alone, and fails unless the file reads without a warning, sources
-# nothing and gives every figure of the write side again.
+# nothing and gives every figure of the write side again, and unless each
+# clock's reference pin lies within a picosecond of the one that sign-off's
+# run picked on the same layout.
 set corner $::env(VIEWS_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 set corners [list $corner]
@@ -65,12 +68,18 @@ proc helper_loaded {} {
   return [expr {[llength [info commands ::at_mean_arrival]] || [namespace exists ::clock_arrival]}]
 }
 
+# The helper picks its pins on sign-off's extraction of this corner, as the
+# sign-off run did; the figures are then timed on the delivered parasitics,
+# which the read side reads too.
 if {$side eq "write"} {
   set ::clock_tree_built 1
   flow::start
   flow::read_libraries
   read_db $::env(FLOW_IN)
-  read_spef $::env(VIEWS_SPEF)
+  if {![file exists $::env(RESOLVED_PICK_SPEF)]} {
+    error "resolved_sdc: sign-off's parasitics $::env(RESOLVED_PICK_SPEF) are missing"
+  }
+  read_spef $::env(RESOLVED_PICK_SPEF)
   read_sdc $sdc
   set_cmd_units -time ps
   if {![helper_loaded]} {
@@ -86,9 +95,9 @@ if {$side eq "write"} {
   set body [join [lsearch -all -inline -not [split $text \n] "# generated-by:*"] \n]
   set out [open $resolved w]
   puts $out "# Constraints of mode $mode at corner $tag for grade $::env(MRC_GRADE) of $block, in ps and fF."
-  puts $out "# Written by flow/mrc/resolved_sdc.tcl from the final database and its parasitics, with each port"
-  puts $out "# budget counted from the register clock pin whose arrival lies nearest the mean clock arrival at"
-  puts $out "# the registers. The file sources nothing."
+  puts $out "# Written by flow/mrc/resolved_sdc.tcl from the final database and sign-off's parasitics, with"
+  puts $out "# each port budget counted from the register clock pin whose arrival lies nearest the mean clock"
+  puts $out "# arrival at the registers. The file sources nothing."
   puts -nonewline $out $body
   close $out
 
@@ -106,6 +115,7 @@ if {$side eq "write"} {
       lappend skip [$term getName]
     }
   }
+  read_spef $::env(VIEWS_SPEF)
   set out [open $figures_file w]
   dict for {key value} [timing_figures $skip] {
     puts $out "$key\t$value"
@@ -165,5 +175,56 @@ foreach key [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
 puts "resolved_sdc: $mode $tag: [dict size $expected] figures, $differ differ"
 if {$differ} {
   error "resolved_sdc: $mode $tag: the resolved file does not give the figures of the mode's constraints"
+}
+
+# OFFSET FROM SIGN-OFF
+# Sign-off resolves the same budgets in a session of its own, where the
+# timer's own rounding may pick another register close to the mean. For
+# each clock, the mean of the early and late arrival at this file's reference
+# pin and at sign-off's, both timed here, must lie within offset_limit.
+set offset_limit 1.0
+proc reference_pins {file} {
+  set in [open $file]
+  set pins {}
+  foreach line [split [read $in] \n] {
+    if {[regexp -- {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set pins $clock $pin 1
+    }
+  }
+  close $in
+  return [dict map {clock names} $pins { dict keys $names }]
+}
+
+proc mean_arrival {name} {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "resolved_sdc: reference pin $name is not in the netlist"
+  }
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+set signoff_sdc $::env(RESOLVED_SIGNOFF_SDC)
+if {![file exists $signoff_sdc]} {
+  error "resolved_sdc: sign-off's constraints as read, $signoff_sdc, are missing"
+}
+set ours [reference_pins $resolved]
+set theirs [reference_pins $signoff_sdc]
+if {[lsort [dict keys $ours]] ne [lsort [dict keys $theirs]]} {
+  error "resolved_sdc: $mode $tag: budgets count from clocks [dict keys $ours] here and [dict keys $theirs] at sign-off"
+}
+set worst 0.0
+dict for {clock pins} $ours {
+  foreach pin $pins {
+    foreach other [dict get $theirs $clock] {
+      set offset [expr {abs([mean_arrival $pin] - [mean_arrival $other])}]
+      puts [format "resolved_sdc: %s %s: %s counts from %s, sign-off from %s, %.3f ps apart" \
+        $mode $tag $clock $pin $other $offset]
+      set worst [expr {max($worst, $offset)}]
+    }
+  }
+}
+if {$worst > $offset_limit} {
+  error [format "resolved_sdc: %s %s: a reference pin lies %.3f ps from sign-off's, over %.1f ps" \
+    $mode $tag $worst $offset_limit]
 }
 puts "resolved_sdc: $mode $tag: pass"
