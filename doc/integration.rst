@@ -24,10 +24,10 @@ Views                      ``build/mrc/views``          ``build/mrc_fast/views``
 Constraints                ``MRC_GRADE=mrc``            ``MRC_GRADE=mrc_fast``
 Sign-off configuration     ``signoff/mrc.toml``         ``signoff/mrc_fast.toml``
 Bank power for IR          3.5 mW a bank                4.0 mW a bank
-Spare grid                 49 sets, reach 31.9 um       49 sets, reach 30.2 um
-Cells after synthesis      53,653                       55,571
-Mean ``clk`` arrival, SS   229 ps                       238 ps
-Workload power, SS         125.7 mW                     143.4 mW
+Spare grid                 53 sets, reach 31.9 um       53 sets, reach 30.2 um
+Cells after synthesis      54,220                       55,597
+Mean ``clk`` arrival, SS   222 ps                       237 ps
+Workload power, SS         125.6 mW                     143.5 mW
 ========================== ============================ ============================
 
 The LEFs of the two grades have the same outline, pins and power straps;
@@ -92,14 +92,14 @@ Timing models
 ~~~~~~~~~~~~~
 
 Read back against flat timing of the same ports and constraints, the models
-of ``mrc`` agree within 2.49 ps at SS and 0.69 ps at FF, and those of
-``mrc_fast`` within 0.75 ps at SS and 0.51 ps at FF (Results, Timing
+of ``mrc`` agree within 4.02 ps at SS and 0.82 ps at FF, and those of
+``mrc_fast`` within 4.99 ps at SS and 1.22 ps at FF (Results, Timing
 models).
 
 - Time the models with propagated clocks. With ideal clocks the timer moves
   the block's clock pin earlier by the model's internal clock latency, which
-  is of the order of the mean clock arrival below (229 ps and
-  238 ps for ``clk`` at SS).
+  is of the order of the mean clock arrival below (222 ps and
+  237 ps for ``clk`` at SS).
 - The setup and hold arcs of the models include the block's 5% derates, but
   the clock-to-output arcs do not, so the top must apply its own cell derate
   to the block instance.
@@ -147,12 +147,12 @@ the layout, and with 3.5 mW for every bank in ``mrc`` and 4.0 mW in
 ``mrc_fast``, which covers an idle bank's 0.129 mW at SS (Results, Idle-power
 ratio).
 
-The drop of the block's own grid at SS is at most 0.41% in ``mrc`` and
-0.35% (2.23 mV) in ``mrc_fast``, so the block takes less than a fifth
+The drop of the block's own grid at SS is at most 0.36% (2.24 mV) in
+``mrc`` and 0.41% (2.55 mV) in ``mrc_fast``, so the block takes less than a fifth
 of the 2.5% budget and leaves the rest to the SoC's grid above M8
 (``ir_drop.rpt`` of each grade). A sparser M8 grid raises the block's share.
-In the sign-off workload at SS the block draws 125.7 mW in ``mrc`` and
-143.4 mW in ``mrc_fast``, with the banks at their allowance.
+In the sign-off workload at SS the block draws 125.6 mW in ``mrc`` and
+143.5 mW in ``mrc_fast``, with the banks at their allowance.
 
 Clocks and resets
 -----------------
@@ -169,21 +169,20 @@ Port     Frequency   Notes
   at least 16 ``clk`` cycles with ``clk`` running.
 - ``hresetn`` is synchronous to ``hclk`` and must stay low for at least two
   ``hclk`` cycles.
-- The port budgets assume a driver like ``BUFx4_ASAP7_75t_L`` on every
-  input and 5 fF on every output. Capture inputs arrive 380 ps after the
-  clock, the soft-output link takes 470 ps both ways, and the AHB ports take
-  2.0 ns both ways, all counted from the mean arrival of the block's clock at
-  its registers. The constraint files get that point from a helper of the
-  sign-off installation, which picks from the built tree the register clock
-  pin whose arrival lies nearest the mean, at each corner, and names it as
-  each budget's ``-reference_pin``. The views' ``mrc_MODE_CORNER.sdc`` files
-  name those pins outright, so that in each mode a budget counts from the
-  arrival of the clock at that register pin, as the block's clock tree
-  delivers it at that corner. At SS that mean arrival is 229 ps on ``clk`` and 233 ps on
-  ``hclk`` in ``mrc``, and 238 ps and 228 ps in ``mrc_fast``. The two
-  clocks are close because a chain of buffers at the ``hclk`` port delays the
-  fabric tree to the core tree's arrival, and ends no later than the core
-  tree at FF.
+- The port budgets assume a driver like ``BUFx4_ASAP7_75t_L`` on every input
+  and 5 fF on every output. Capture inputs arrive 380 ps after the clock, the
+  soft-output link takes 470 ps both ways, and the AHB ports take 2.0 ns both
+  ways, all counted from the mean arrival of the block's clock at its
+  registers. The constraint files get that point from a helper of the sign-off
+  installation, which picks from the built tree the register clock pin whose
+  arrival lies nearest the mean, at each corner, and names it as each budget's
+  ``-reference_pin``. The views' ``mrc_MODE_CORNER.sdc`` files name those pins
+  outright, so that in each mode a budget counts from the arrival of the clock
+  at that register pin, as the block's clock tree delivers it at that corner.
+  At SS that mean arrival is 222 ps on ``clk`` and 225 ps on ``hclk`` in
+  ``mrc``, and 237 ps and 232 ps in ``mrc_fast``. The two clocks are close
+  because a chain of buffers at the ``hclk`` port delays the fabric tree to
+  the core tree's arrival, and ends no later than the core tree at FF.
 
 Scan
 ----
@@ -192,9 +191,10 @@ Scan
   ``scan_out[n]``. The flops are ``SDFH`` cells, which have only ``QN``, so
   chains 0, 1, 3, 5 and 7 invert and chains 2, 4 and 6 do not.
 - One chain passes from the ``clk`` registers to the ``hclk`` registers
-  through the lockup latch ``scan_lockup_7_0`` (``DLLx2``). Chain 7 ends on
-  an ``hclk`` register, so mode ``func`` times ``scan_out[7]`` against
-  ``hclk`` and the other scan outputs against ``clk``.
+  through the lockup latch ``scan_lockup_7_0`` (``DLLx2`` in ``mrc``,
+  ``DLLx1`` in ``mrc_fast``). Chain 7 ends on an ``hclk`` register, so
+  mode ``func`` times ``scan_out[7]`` against ``hclk`` and the other scan
+  outputs against ``clk``.
 - ``scan_en`` must be 0 in functional mode. In shift mode it is 1, and one
   tester clock of up to 100 MHz drives ``clk`` and ``hclk`` together, with
   both ports on the same edge. The block's timing in mode ``shift`` assumes
@@ -207,27 +207,27 @@ Scan
 Spare cells
 -----------
 
-Each grade's layout carries 49 sets of spare cells for a metal-only fix,
-on every other node of a 14 x 7 grid over the registers, in a checkerboard
-(steps of about 25 x 25 um). Every register has a spare of each type within
+Each grade's layout carries 53 sets of spare cells for a metal-only fix,
+on every other node of a 15 x 7 grid over the registers, in a checkerboard
+(steps of about 24 x 23 um). Every register has a spare of each type within
 the reach that the specification derives for its grade, 31.9 um at 941 ps
 and 30.2 um at 833 ps (Lochinver-MRC specification, Spare cells). The
-farthest spare lies 26.2 um from its register in ``mrc`` and 24.8 um in
+farthest spare lies 24.8 um from its register in ``mrc`` and 23.7 um in
 ``mrc_fast``.
 
 =========== ======================== =====
 Type        Cell                     Count
 =========== ======================== =====
-``nand2``   ``NAND2x1_ASAP7_75t_R``  49
-``nor2``    ``NOR2x1_ASAP7_75t_R``   49
-``inv``     ``INVx1_ASAP7_75t_R``    49
-``buf``     ``BUFx2_ASAP7_75t_R``    49
-``aoi21``   ``AOI21x1_ASAP7_75t_R``  49
-``oai21``   ``OAI21x1_ASAP7_75t_R``  49
-``ao22``    ``AO22x1_ASAP7_75t_R``   49
-``xor2``    ``XOR2x1_ASAP7_75t_R``   49
-``flop``    ``SDFHx1_ASAP7_75t_R``   49
-tie         ``TIELOx1_ASAP7_75t_R``  49
+``nand2``   ``NAND2x1_ASAP7_75t_R``  53
+``nor2``    ``NOR2x1_ASAP7_75t_R``   53
+``inv``     ``INVx1_ASAP7_75t_R``    53
+``buf``     ``BUFx2_ASAP7_75t_R``    53
+``aoi21``   ``AOI21x1_ASAP7_75t_R``  53
+``oai21``   ``OAI21x1_ASAP7_75t_R``  53
+``ao22``    ``AO22x1_ASAP7_75t_R``   53
+``xor2``    ``XOR2x1_ASAP7_75t_R``   53
+``flop``    ``SDFHx1_ASAP7_75t_R``   53
+tie         ``TIELOx1_ASAP7_75t_R``  53
 =========== ======================== =====
 
 A spare is named ``spare_<column>_<row>_<type>``, its tie

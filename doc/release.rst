@@ -1,6 +1,82 @@
 Release note
 ============
 
+Release 2.2
+-----------
+
+Release 2.2 changes the RTL of release 1.0 in one place: the lane's phase
+detector rounds its error to nearest, so that each timing loop settles on
+the reference and a pass of several lanes detects a sector at least as well
+as the reference lane alone (Lochinver-MRC specification, Timing loop).
+``scan_out[7]`` is now timed against ``hclk`` in functional mode, and the
+views hold each mode's constraints as applied to the final layout, with
+every port budget's reference pin written out. Both grades were synthesized,
+laid out and signed off afresh from commit ``fb516d9``, with the floorplan,
+pins and flow of release 2.1 (run record Timing loop rounding and resolved
+hand-off constraints for release 2.2). Release 2.1 stays commit
+``8a0bc46``.
+
+The recorded sign-off of each grade gives SIGNOFF PASS with the outline goal
+met, and the project's checks, the equivalence of the final netlist and the
+views pass in the same runs. The utilization miss stays open and listed,
+with one row for each grade. The targets of 2.0, on sign-off's extraction
+in both modes:
+
+========================================== ===================== ============= ============= ============= =============
+Figure                                     Target of 2.0         ``mrc``, 2.1  ``mrc``, 2.2  fast, 2.1     fast, 2.2
+========================================== ===================== ============= ============= ============= =============
+SIGNOFF PASS with the outline goal         both grades           pass          pass          pass          pass
+Setup at SS                                +20 ps (``mrc``),     +28.6 ps      +32.8 ps      +26.5 ps      +26.9 ps
+                                           0 ps (``mrc_fast``)
+Hold at FF                                 +10 ps (``mrc``),     +13.6 ps      +11.5 ps      +15.0 ps      +14.4 ps
+                                           0 ps (``mrc_fast``)
+Hold buffers (``mrc``)                     3,480 or fewer        1,198         1,724         1,647         1,538
+Standard-cell leakage, pass (``mrc``)      0.668 mW or less      0.471 mW      0.418 mW      0.672 mW      0.646 mW
+Idle-power ratio                           15% or less           5.1%          4.6%          5.5%          4.7%
+SLVT share                                 35% or less           5.5%          4.2%          8.1%          7.5%
+Read latency, every lane and bank pair     6 cycles              6             6             6             6
+Crossbar steps of every bank               met                   met           met           met           met
+Final netlist proved equal to the RTL      every point proved    1,012 of      1,012 of      1,012 of      1,012 of
+                                                                 1,012         1,012         1,012         1,012
+A spare of each type within reach          every register        26.2 um of    24.8 um of    24.8 um of    23.7 um of
+                                                                 31.9 um       31.9 um       30.2 um       30.2 um
+Bank clock pins' slew at TT                60 ps (sign-off's     22.2 ps       22.5 ps       22.4 ps       22.9 ps
+                                           bar, not applied by
+                                           it)
+Static IR drop, worst rail                 2.5%                  0.41%         0.36%         0.35%         0.41%
+========================================== ===================== ============= ============= ============= =============
+
+Every target of 2.0 is met in both grades. Hold in ``mrc`` keeps 1.5 ps
+over its bar of +10 ps, and its hold buffers rose by 526, nearly all in the
+ECO on the extracted wires, under the bar of 3,480.
+
+Changes from 2.1:
+
+- The phase error is ``(y0r * y1 - y1r * y0 + 128) >>> 8`` before its clamp.
+  The reference model and the top-level bench follow, and the timing loop
+  run ends with four aligned rereads combined against the reference lane
+  alone.
+- ``make unit`` runs the nine unit benches and the reference model's
+  self-check, in CI too.
+- ``scan_out[7]`` counts from ``hclk`` in functional mode, since chain 7
+  ends among the ``hclk`` registers, and the sign-off configurations no
+  longer name the register that ends it.
+- ``make views`` writes ``mrc_MODE_CORNER.sdc`` for ``func`` and ``shift``
+  at SS and FF in place of the constraint files, which source the sign-off
+  installation's helper, and reads each back without it (Integration notes,
+  Views).
+- The spare grid takes 53 sets in both grades, since the registers' box of
+  the new placement divides into 14 x 6 cells.
+
+What was not run or checked is as for 2.1 below, with these changes:
+
+- No fresh-clone ``make signoff`` of release 2.2 has been run.
+- The timing models' largest difference is now the setup of ``hready`` at
+  SS, 4.0 ps (``mrc``) and 5.0 ps (``mrc_fast``) pessimistic, and the cause
+  was not traced.
+- The resolved constraints were read back in the router only, not in
+  another timer.
+
 Release 2.1
 -----------
 

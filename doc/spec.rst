@@ -484,8 +484,8 @@ tree). An enable is launched by a register on a gated tree, after that
 tree's whole depth, while the gate takes its clock at the entry. The budget
 of an enable path is therefore the period less the launch register's clock
 arrival minus the gate's, less the gate's setup and the setup uncertainty.
-With launch registers at 240 ps (941 ps) and 244 ps (833 ps) at SS on the
-release 2.1 layouts, that leaves 664 ps and 547 ps for the register's output,
+With launch registers at 231 ps (941 ps) and 254 ps (833 ps) at SS on the
+release 2.2 layouts, that leaves 673 ps and 546 ps for the register's output,
 the OR of the busy terms and the wire to the entry (Results, Clock tree). The
 control logic, the capture input register, the
 synchronizers and the configuration shadow stay on the ungated clock.
@@ -634,9 +634,9 @@ The sets stand on a grid over the registers as global placement leaves them.
 The grid's steps divide the registers' bounding box into equal cells no
 larger than the pitch, and a set stands on every other node, in a
 checkerboard, so every register lies within one pitch of a set as the wire
-runs. The registers' box divides into 13 x 6 cells at either pitch, with
-14 x 7 nodes, so both grades take 49 sets, where a set on every node would
-take 98 and exceed the area limit below. The flow
+runs. In the release 2.2 layouts the registers' box divides into 14 x 6
+cells at either pitch, with 15 x 7 nodes, so both grades take 53 sets,
+where a set on every node would take 105 and exceed the area limit below. The flow
 places the sets after the scan chains are stitched, so the spare flops join
 no chain, and ties their clock pins low, so they join no clock tree. The
 combinational spares, their ties and the tie nets are dont_touch. The flops

@@ -358,3 +358,33 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,311 and 9,722
      - Release 2.1 rebuilt from a fresh clone
+   * - Timing loop rounding, first layouts
+     - ``6e247a1``
+     - sign-off of ``mrc`` stopped at its crossings check
+     - +28.8 (``mrc``), +25.3 (``mrc_fast``), flow at the final stage
+     - 0
+     - +16.5 and +15.5, flow
+     - 
+     - 
+     - 
+     - Timing loop rounding and resolved hand-off constraints for release 2.2
+   * - 2.2 record, ``mrc``
+     - ``fb516d9``
+     - sign-off, ``mrc``
+     - +32.8
+     - 0
+     - +11.5
+     - 14 edges, free tracks left
+     - 0
+     - 9,335
+     - Timing loop rounding and resolved hand-off constraints for release 2.2
+   * - 2.2 record, ``mrc_fast``
+     - ``fb516d9``
+     - sign-off, ``mrc_fast``
+     - +26.9
+     - 0
+     - +14.4
+     - 17 edges, free tracks left
+     - 0
+     - 9,796
+     - Timing loop rounding and resolved hand-off constraints for release 2.2
