@@ -269,6 +269,7 @@ latency-fault:
 # Insertion delay by clock and corner and the spread at the port registers,
 # in build/GRADE/checks/clock_report.txt. A report for the stages after the tree;
 # it judges nothing.
+clock-report: private FLOW_THREADS = $(CHECKS_THREADS)
 clock-report:
 	mkdir -p $(CHECKS)/clock_report
 	$(CHECKS_ENV) CHECK_REPORT=$(CHECKS)/clock_report.txt FLOW_THREADS=$(CHECKS_THREADS) \
@@ -285,6 +286,7 @@ clock-report:
 PATH_CLASSES_BELOW := 40
 PATH_CLASSES_SIGNOFF :=
 
+path-classes: private FLOW_THREADS = $(CHECKS_THREADS)
 path-classes:
 	mkdir -p $(CHECKS)/path_classes
 	$(CHECKS_ENV) CHECK_REPORT=$(CHECKS)/path_classes_$(CHECKS_STAGE).txt PATH_CLASSES_BELOW=$(PATH_CLASSES_BELOW) \
@@ -300,6 +302,7 @@ path-classes:
 REPAIR_REPORT := $(CHECKS)/repair_report
 REPAIR_STAGES := tree:cts routing:route eco:final
 
+repair-report: private FLOW_THREADS = $(CHECKS_THREADS)
 repair-report:
 	mkdir -p $(REPAIR_REPORT)
 	@earlier=""; for pair in $(REPAIR_STAGES); do stage=$${pair%%:*}; folder=$${pair#*:}; \
