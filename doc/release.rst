@@ -4,21 +4,24 @@ Release note
 Release 2.2
 -----------
 
-Release 2.2 changes the RTL of release 1.0 in one place: the lane's phase
-detector rounds its error to nearest, so that each timing loop settles on
-the reference and a pass of several lanes detects a sector at least as well
-as the reference lane alone (Lochinver-MRC specification, Timing loop).
-``scan_out[7]`` is now timed against ``hclk`` in functional mode, and the
-views hold each mode's constraints as applied to the final layout, with
-every port budget's reference pin written out. Both grades were synthesized,
-laid out and signed off afresh from commit ``fb516d9``, with the floorplan,
-pins and flow of release 2.1 (run record Timing loop rounding and resolved
-hand-off constraints for release 2.2). Release 2.1 stays commit
-``8a0bc46``.
+Release 2.2 is commit ``80b41f2``. It changes the RTL of release 1.0 in one
+place: the lane's phase detector rounds its error to nearest, so that each
+timing loop settles on the reference and a pass of several lanes detects a
+sector at least as well as the reference lane alone (Lochinver-MRC
+specification, Timing loop). ``scan_out[7]`` is now timed against ``hclk``
+in functional mode, and the views hold each mode's constraints as applied to
+the final layout, with every port budget's reference pin written out. Both
+grades were synthesized, laid out and signed off afresh from commit
+``fb516d9``, with the floorplan, pins and flow of release 2.1 (run record
+Timing loop rounding and resolved hand-off constraints for release 2.2).
+Release 2.1 stays commit ``8a0bc46``.
 
 The recorded sign-off of each grade gives SIGNOFF PASS with the outline goal
 met, and the project's checks, the equivalence of the final netlist and the
-views pass in the same runs. The utilization miss stays open and listed,
+views pass in the same runs. ``make signoff`` on a fresh clone of
+``80b41f2`` did so as well, with every recorded figure repeated and the
+final layouts of both grades the same bit for bit (run record Release 2.2
+rebuilt from a fresh clone). The utilization miss stays open and listed,
 with one row for each grade. The targets of 2.0, on sign-off's extraction
 in both modes:
 
@@ -70,7 +73,6 @@ Changes from 2.1:
 
 What was not run or checked is as for 2.1 below, with these changes:
 
-- No fresh-clone ``make signoff`` of release 2.2 has been run.
 - The timing models' largest difference is now the setup of ``hready`` at
   SS, 4.0 ps (``mrc``) and 5.0 ps (``mrc_fast``) pessimistic, and the cause
   was not traced.

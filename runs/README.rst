@@ -388,3 +388,13 @@ short record beside this file. Figures are at SS 0.63 V 100 C in mode
      - 0
      - 9,796
      - Timing loop rounding and resolved hand-off constraints for release 2.2
+   * - Release 2.2, clean rebuild
+     - ``80b41f2``
+     - sign-off of both grades, from a fresh clone
+     - +32.8 (``mrc``), +26.9 (``mrc_fast``)
+     - 0
+     - +11.5 and +14.4
+     - 14 and 17 edges, free tracks left
+     - 0
+     - 9,335 and 9,796
+     - Release 2.2 rebuilt from a fresh clone

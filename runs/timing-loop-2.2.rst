@@ -148,8 +148,6 @@ What was not run or checked
 - The top-level bench's combining step runs one seed with one signal level
   and noise; other levels, interpolated delays and drift between rereads
   are not in it.
-- No fresh-clone ``make signoff`` of release 2.2 was run at the time of
-  this record.
 - Sign-off's clock slew check still leaves the 18 bank clock pins out with
   sign-off 1.6d, so ``make bank-clock`` stands in as before.
 - The resolved constraints were read back in the router only, not in
